@@ -1,0 +1,245 @@
+tarifa-dsel interface
+=====================
+
+This note gives what is seen at the ports and the registers of ``tarifa_dsel``
+and of its two partitions. Behaviour behind them is in the specification
+(doc/specification.rst).
+
+Top ports
+---------
+
+All ports but the register port and ``host_clk``, ``host_rst_n`` are timed on
+``clk``.
+
+=====================  =====  ======  ==============================================================
+port                   dir    width   meaning
+=====================  =====  ======  ==============================================================
+``clk``                in     1       core clock, 1.35 GHz
+``rst_n``              in     1       core reset, active low, asynchronous to ``clk``
+``host_clk``           in     1       register-port clock, 100 MHz
+``host_rst_n``         in     1       register-port reset, active low
+``pix_valid``          in     1       a pixel word is present
+``pix_line``           in     1       first word of a line
+``pix_swath``          in     1       first word of a swath (with ``pix_line``)
+``pix_data``           in     384     band ``n`` in bits ``96n+95`` to ``96n``, pixel ``i`` of it in ``12i+11`` to ``12i``
+``ref_valid``          in     4       a reference word for band ``n`` is present
+``ref_line``           in     4       first reference word of a line, band ``n``
+``ref_data``           in     384     reference words, laid out as ``pix_data``
+``ref_credit``         out    4       one pulse returns one credit of band ``n``
+``res_valid``          out    1       a result word is present
+``res_line``           out    1       ``pix_line`` of the word scored
+``res_swath``          out    1       ``pix_swath`` of the word scored
+``res_data``           out    256     slot ``s`` in bits ``8s+7`` to ``8s``
+``cfg_req``            in     1       register request (``host_clk``)
+``cfg_write``          in     1       1 write, 0 read
+``cfg_addr``           in     16      word address
+``cfg_wdata``          in     32      write data
+``cfg_ack``            out    1       acknowledge (``host_clk``)
+``cfg_rdata``          out    32      read data, valid while ``cfg_ack`` is high
+``scan_en``            in     1       scan shift enable
+``test_mode``          in     1       test mode
+``scan_in``            in     44      scan chain inputs
+``scan_out``           out    44      scan chain outputs
+=====================  =====  ======  ==============================================================
+
+Pixel and result streams
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pix_line``, ``pix_swath`` and ``pix_data`` are read only in cycles with
+``pix_valid`` high. A swath is carried one word a cycle; lines are exactly 32
+words. The result word of the word on the pixel pins in cycle ``n`` is on the
+result pins in cycle ``n + 144``. ``res_data`` is 0 in cycles with
+``res_valid`` low.
+
+Reference stream and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Band ``n`` sends a reference word (``ref_valid[n]``, ``ref_line[n]``,
+``ref_data`` bits ``96n+95`` to ``96n``) only while it holds a credit. The
+frame-store controller starts with no credits at ``rst_n`` and adds one for
+each cycle with ``ref_credit[n]`` high. Each reference word belongs to the live
+word of the same band in the same position of the stream, and the frame store
+sends a swath's references ahead of its pixels, up to the 128 words that the
+credits allow. ``ref_line[n]`` marks the first word of each reference line.
+
+Register port
+~~~~~~~~~~~~~
+
+A four-phase handshake on ``host_clk``:
+
+1. the host sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and raises
+   ``cfg_req``; the three stay stable while ``cfg_req`` is high;
+2. the block performs the access and raises ``cfg_ack``; for a read,
+   ``cfg_rdata`` is valid from that cycle while ``cfg_ack`` is high;
+3. the host drops ``cfg_req``;
+4. the block drops ``cfg_ack``; the host may then raise ``cfg_req`` again.
+
+An access takes about 8 ``host_clk`` cycles from ``cfg_req`` to ``cfg_ack``,
+longer while a partition write is held after a swath marker (up to
+``SWITCH_HOLD`` core cycles) or a map access waits for the prefetch (up to 16
+core cycles), and for the whole of a core reset. Addresses that no register
+occupies read as 0 and ignore writes; they are acknowledged like others.
+
+Reset cases
+~~~~~~~~~~~
+
+==================================  ==========================================================================
+case                                outcome
+==================================  ==========================================================================
+``rst_n`` low                       pixel and reference words dropped; no credit; results stop; register
+                                    requests are held until the reset ends, then performed
+``rst_n`` low during an access      not yet performed: performed after the reset, then acknowledged;
+                                    already acknowledged: stays acknowledged with its read data until
+                                    ``cfg_req`` falls; a register it wrote is cleared, a map entry is kept
+``host_rst_n`` low                  ``cfg_ack`` low; no request is taken; the core keeps running and
+                                    scoring; an access already performed by the core stays performed
+first cycle after ``rst_n`` ends    a register request is performed; pixel words are ignored until a word
+                                    with ``pix_swath``; the first credit comes 16 cycles later
+first cycle after ``host_rst_n``    a request raised in that cycle is taken and acknowledged
+both low                            both sets of effects; neither needs the other to end first
+==================================  ==========================================================================
+
+Minimum reset lengths are 16 ``clk`` cycles for ``rst_n`` and 4 ``host_clk``
+cycles for ``host_rst_n``. The first swath marker after ``rst_n`` rises comes
+at least 256 ``clk`` cycles later.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses. Bits not listed read as 0. Staged
+tables take effect at the next swath marker (see the specification). After
+``rst_n`` every register holds its reset value.
+
+Top (``0x0000`` to ``0x00FF``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ================  ======  ===========  =====================================================
+address     name              access  reset        fields
+==========  ================  ======  ===========  =====================================================
+``0x0000``  ``ID``            R       0x0D5E_0A01  block identifier, revision A
+``0x0001``  ``STATUS``        R       0           ``[0]`` row0_ready, ``[1]`` switch_pending (a partition
+                                                   write would wait), ``[2]`` stream_enabled (a swath
+                                                   marker has arrived since the core reset)
+``0x0002``  ``ERROR``         R/W1C   0           ``[0]`` stream, ``[1]`` too_long, ``[2]`` ecc_corrected,
+                                                   ``[3]`` ecc_uncorrectable, ``[4]`` row0_not_ready
+``0x0003``  ``ECC_INJECT``    R/W     0           ``[5:0]`` first stored bit to flip, ``[6]`` enable first,
+                                                   ``[13:8]`` second stored bit, ``[14]`` enable second;
+                                                   applied to the next map write, then cleared
+==========  ================  ======  ===========  =====================================================
+
+Map (``0x8000`` to ``0x87FF``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entry ``e`` at ``0x8000 + e``, read and written as 32 data bits. A read
+returns the corrected data, or the stored data bits on an uncorrectable
+error. A map access waits for free cycles of the prefetch.
+
+Lanes (``0x1000`` to ``0x14FF``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``n`` answers at ``0x1000 + 0x100 n + offset``. A write to
+``0x1400 + offset`` goes to all four lanes; a read there returns lane 0.
+
+==========  ================  ======  ===========  =====================================================
+offset      name              access  reset        fields
+==========  ================  ======  ===========  =====================================================
+``0x02``    ``LANE_ERROR``    R/W1C   0           ``[0]`` ref_overrun (word without credit),
+                                                   ``[1]`` ref_missing (needed word not there),
+                                                   ``[2]`` ref_misaligned (line markers differ)
+``0x10+r``  ``REGION[r]``     R/W     0x8000      staged; ``[1:0]`` pitch minus 1, ``[4:2]`` score
+                                                   shift, ``[15:8]`` die-to-die gain (``ufixed(0 downto
+                                                   -7)``, 0x80 is 1.0)
+``0x40``    ``SHIFT``         R/W     0           staged; ``[3:0]`` fx, ``[7:4]`` fy, in sixteenths
+==========  ================  ======  ===========  =====================================================
+
+A read of a staged register returns the staged value.
+
+Crossbar (``0x2000`` to ``0x20FF``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ================  ======  ===========  =====================================================
+offset      name              access  reset        fields
+==========  ================  ======  ===========  =====================================================
+``0x10+r``  ``DETECTOR[r]``   R/W     0           staged; ``[1:0]`` 0 none, 1 array, 2 die-to-die,
+                                                   3 absolute
+``0x20+s``  ``SLOT[s]``       R/W     ``s``       staged; ``[4:0]`` chosen score ``8n+i`` for slot ``s``
+==========  ================  ======  ===========  =====================================================
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+* A map access and a prefetch read in the same cycle: the prefetch goes first;
+  the access takes the next free cycle.
+* A partition write and a swath marker at the top's pins in the same cycle:
+  the write waits ``SWITCH_HOLD`` cycles and applies to the swath after.
+* A write to ``ERROR`` or ``LANE_ERROR`` in the cycle in which the hardware
+  sets a bit: the set wins, and the bit stays 1.
+* A map write to entries 0 to 15 while the row-0 buffer is filling: the fill
+  starts again after the write, and ``row0_ready`` rises only after it.
+* A core reset and a register request: see the reset cases above.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition, except the
+delay-line read address path from ``pix_region`` (see the specification).
+
+``dsel_lane``
+~~~~~~~~~~~~~
+
+=====================  =====  ======  ==============================================================
+port                   dir    width   meaning
+=====================  =====  ======  ==============================================================
+``clk``, ``rst_n``     in     1       core clock; reset, active low, synchronous (from the top's register)
+``pix_valid``          in     1       live word present
+``pix_line``           in     1       first word of a line
+``pix_swath``          in     1       first word of a swath
+``pix_data``           in     96      live word
+``pix_region``         in     4       the live word's region
+``ref_valid``          in     1       reference word present
+``ref_line``           in     1       first reference word of a line
+``ref_data``           in     96      reference word
+``ref_credit``         out    1       credit pulse
+``res_valid``          out    1       a result word (the word of ``res_region``)
+``res_line``           out    1       marker of that word
+``res_swath``          out    1       marker of that word
+``res_region``         out    4       region of that word
+``res_d2d``            out    64      die-to-die scores of that word
+``res_d2d_valid``      out    1       die-to-die result valid
+``res_abs``            out    64      absolute scores of that word
+``res_array``          out    64      array scores of the centre word, ``32p`` words earlier
+``res_array_valid``    out    1       array result passed the border check
+``res_array_pitch``    out    2       pitch minus 1 of the array result
+``cb_req``             in     1       register-bus access to this lane, one cycle
+``cb_write``           in     1       1 write
+``cb_addr``            in     8       offset
+``cb_wdata``           in     32      write data
+``cb_rdata``           out    32      read data, loaded two edges after ``cb_req`` was launched
+``scan_en``            in     1       scan shift enable
+``test_mode``          in     1       test mode
+``scan_in``            in     8       scan chain inputs
+``scan_out``           out    8       scan chain outputs
+=====================  =====  ======  ==============================================================
+
+``dsel_xbar``
+~~~~~~~~~~~~~
+
+The lane ports of ``dsel_lane`` appear four times, lane ``n`` in the ``n``-th
+slice of each bus: ``lane_valid[3:0]``, ``lane_line[3:0]``,
+``lane_swath[3:0]``, ``lane_region[15:0]``, ``lane_d2d[255:0]``,
+``lane_d2d_valid[3:0]``, ``lane_abs[255:0]``, ``lane_array[255:0]``,
+``lane_array_valid[3:0]``, ``lane_array_pitch[7:0]``. The crossbar reads the
+markers and validity of lane 0 only. Its outputs are ``res_valid``,
+``res_line``, ``res_swath`` and ``res_data[255:0]``, and it has ``clk``,
+``rst_n``, the ``cb_`` bus, ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]`` as the lane has.
+
+Register bus
+~~~~~~~~~~~~
+
+The top drives ``cb_req`` (one select per partition), ``cb_write``,
+``cb_addr`` and ``cb_wdata`` from registers for one cycle, launched at edge
+``E``. A partition takes them at edge ``E+1``, where a write lands in its
+target register. For a read it loads ``cb_rdata`` from a register at edge
+``E+2`` and holds it 0 in every other cycle. The top captures ``cb_rdata`` at
+edge ``E+3``.
