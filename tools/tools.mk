@@ -1,0 +1,203 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+LEVELS := dsel_lane dsel_xbar tarifa_dsel
+SYNTH_BUILD := build/synth
+FLOW_BUILD := build/flow
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+
+# SOURCES
+RTL_COMMON := rtl/dsel_pkg.sv rtl/dsel_clock_gate.sv rtl/dsel_sync.sv \
+              rtl/dsel_ram_128x64.sv rtl/dsel_ram_32x46.sv rtl/dsel_ram_2048x39.sv
+RTL_dsel_lane = $(RTL_COMMON) $(sort $(wildcard rtl/dsel_lane*.sv))
+RTL_dsel_xbar = $(RTL_COMMON) $(sort $(wildcard rtl/dsel_xbar*.sv))
+RTL_tarifa_dsel = $(RTL_COMMON) $(sort $(wildcard rtl/dsel_top_*.sv)) rtl/tarifa_dsel.sv
+RESETS_dsel_lane := rst_n
+RESETS_dsel_xbar := rst_n
+
+# The top sees its partitions as black boxes, declared from their RTL ports alone.
+BLACKBOXES_tarifa_dsel := dsel_lane dsel_xbar
+BOXED_tarifa_dsel := rtl/dsel_lane.sv rtl/dsel_xbar.sv
+BOXES_tarifa_dsel := $(SYNTH_BUILD)/tarifa_dsel/boxes.sv
+
+# LIBRARIES
+# Slow corner. The flops are LVT, and SLVT is taken only where a path needs it.
+SYNTH_VT := LVT RVT SLVT
+STDCELL_LIBS := $(foreach vt,$(SYNTH_VT), \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(ASAP7_LIB)/fakeregfile_128x64.lib $(ASAP7_LIB)/fakeregfile_32x46.lib \
+              $(ASAP7_LIB)/fakeram7_2048x39.lib
+SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+              $(foreach tag,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+              $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeregfile_32x46.lef \
+              $(ASAP7)/lef/fakeram7_2048x39.lef
+
+# Flops only where a scan twin exists (DFFHQNx1 to x3 for SDFHx1 to x3), and only LVT ones.
+# Scan flops come in at layout, the clock gates stay the instantiated ICGx1, and the platform's
+# bars on its smallest cells stay too. The layout flow gets the same list.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* \
+            ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL \
+            DFFHQx4* DFFLQ* DFFASR* DHL* DLL* \
+            DFFHQNx*_ASAP7_75t_R DFFHQNx*_ASAP7_75t_SL
+
+.PHONY: FORCE
+FORCE:
+
+# LINT
+# Lint knows no library, so the clock gate cell is declared by its pins and taken as a black box.
+$(SYNTH_BUILD)/lint/cells.sv:
+	@mkdir -p $(@D)
+	@printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' 'endmodule' > $@
+
+lint_command = $(GATESYN) lint --top $(1) --rules chip --empty-blackboxes \
+  --ours $(SYNTH_BUILD)/lint/cells.sv $(foreach box,$(BOXES_$(1)),--ours $(box)) \
+  $(foreach model,$(wildcard macros/*.sv),--ours $(model)) \
+  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(RTL_$(1))
+
+# SYNTHESIS
+# A stamp holds the hash of every input and setting. It is rewritten only when that hash changes,
+# so synthesis follows content, not dates.
+define synth_rules
+$(SYNTH_BUILD)/$(1)/boxes.sv: FORCE
+	@mkdir -p $$(@D)
+	@$(GATESYN) ports $(foreach box,$(BLACKBOXES_$(1)),--top $(box)) -o $$(@D)/ports.json \
+	  rtl/dsel_pkg.sv $(BOXED_$(1)) > $$(@D)/ports.log 2>&1 || { cat $$(@D)/ports.log; exit 1; }
+	@python3 tools/port_stub.py $$(@D)/ports.json $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(SYNTH_BUILD)/$(1)/inputs.sha256: FORCE $(BOXES_$(1))
+	@mkdir -p $$(@D)
+	@{ $(GATESYN) --version; \
+	   echo "$$(STDCELL_LIBS) | $$(MACRO_LIBS) | $$(DONT_USE) | $(BLACKBOXES_$(1)) | $(RESETS_$(1))"; \
+	   sha256sum tools/synth.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl $$(RTL_$(1)) $(BOXES_$(1)) \
+	     $$(STDCELL_LIBS) $$(MACRO_LIBS) $$(SYNTH_LEFS) $(ASAP7)/setRC.tcl; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(SYNTH_BUILD)/$(1)/synth.v: $(SYNTH_BUILD)/$(1)/inputs.sha256 $(SYNTH_BUILD)/lint/cells.sv
+	@echo "lint of $(1)"
+	@$$(call lint_command,$(1)) > $(SYNTH_BUILD)/$(1)/lint.log 2>&1 \
+	  || { cat $(SYNTH_BUILD)/$(1)/lint.log; exit 1; }
+	@echo "synthesis of $(1), log in $(SYNTH_BUILD)/$(1)/synth.log"
+	@rm -rf $(SYNTH_BUILD)/$(1)/stages
+	@SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(SYNTH_BUILD)/$(1) \
+	SYNTH_RTL="$$(RTL_$(1)) $(BOXES_$(1))" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	SYNTH_RESETS="$(RESETS_$(1))" \
+	SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_LIBS="$$(STDCELL_LIBS)" \
+	SYNTH_MACRO_LIBS="$$(MACRO_LIBS)" \
+	SYNTH_LEFS="$$(SYNTH_LEFS)" \
+	SYNTH_WIRE_RC=$(ASAP7)/setRC.tcl \
+	SYNTH_DONT_USE="$$(DONT_USE)" \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_BUILD)/$(1)/synth.log; rm -f $$@; exit 1; }
+	@cat $(SYNTH_BUILD)/$(1)/counts.txt
+
+.PHONY: synth-$(1) lint-$(1)
+synth-$(1): $(SYNTH_BUILD)/$(1)/synth.v
+
+lint-$(1): $(SYNTH_BUILD)/lint/cells.sv $(BOXES_$(1))
+	$$(call lint_command,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# LAYOUT
+# The netlist goes in as the flow's synthesis result. A new netlist or SDC removes 1_synth.odb, so
+# every later stage is redone, and -o keeps make from synthesizing again. The platform overrides
+# DONT_USE_CELLS unless it comes from the command line.
+FLOW_TARGET ?= finish
+FLOW_ARGS ?=
+FLOW_DONT_USE ?= $(DONT_USE)
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
+  OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_BUILD)/$(1)/synth.v) \
+  ASAP7_USE_VT="$(SYNTH_VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+
+define flow_rules
+.PHONY: flow-$(1)
+flow-$(1): $(SYNTH_BUILD)/$(1)/synth.v
+	@test -x "$(LAYPNR)" || { echo "flow-$(1): laypnr not found"; exit 1; }
+	@results=$$$$($(call flow_make,$(1)) print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p'); \
+	sdc=$$$$($(call flow_make,$(1)) print-SDC_FILE | sed -n 's/^SDC_FILE: //p'); \
+	test -n "$$$$results" -a -n "$$$$sdc" || { echo "flow-$(1): no RESULTS_DIR or SDC_FILE from flow/$(1)/config.mk"; exit 1; }; \
+	mkdir -p $$$$results; \
+	if ! cmp -s $(SYNTH_BUILD)/$(1)/synth.v $$$$results/1_2_yosys.v || ! cmp -s $$$$sdc $$$$results/1_2_yosys.sdc; then \
+	  cp $(SYNTH_BUILD)/$(1)/synth.v $$$$results/1_2_yosys.v; \
+	  cp $$$$sdc $$$$results/1_2_yosys.sdc; \
+	  rm -f $$$$results/1_synth.odb; \
+	fi; \
+	$(call flow_make,$(1)) -o $$$$results/1_2_yosys.v -o $$$$results/1_2_yosys.sdc $(FLOW_TARGET)
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
+
+# EQUIVALENCE
+# The last netlist of the level's flow against the RTL, with scan_en and test_mode held at 0 and
+# the scan outputs taken off both sides. The checker refuses paths through links and inputs in its
+# working folder, so it runs in the real folder behind build/, with the inputs one folder below.
+EQCHECK_WALL ?= 3600
+EQCHECK_ODB ?=
+CLOCKS_dsel_lane := clk
+CLOCKS_dsel_xbar := clk
+CLOCKS_tarifa_dsel := clk host_clk
+yaml_empty :=
+yaml_space := $(yaml_empty) $(yaml_empty)
+yaml_comma := ,
+yaml_list = [$(subst $(yaml_space),$(yaml_comma)$(yaml_space),$(strip $(1)))]
+
+define eqcheck_rules
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): $(BOXES_$(1))
+	@test -x "$(LAYPNR)" || { echo "eqcheck-$(1): laypnr not found"; exit 1; }
+	@mkdir -p $(SYNTH_BUILD)/$(1)/eqcheck
+	@set -e; \
+	check=$$$$(cd $(SYNTH_BUILD)/$(1)/eqcheck && pwd -P); \
+	rm -rf $$$$check/inputs $$$$check/*.log $$$$check/job.yaml $$$$check/report.json; \
+	mkdir -p $$$$check/inputs; \
+	odb="$(EQCHECK_ODB)"; \
+	if [ -z "$$$$odb" ]; then \
+	  results=$$$$($(call flow_make,$(1)) print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p'); \
+	  odb=$$$$(ls -t $$$$results/*.odb 2>/dev/null | head -1); \
+	fi; \
+	test -n "$$$$odb" || { echo "eqcheck-$(1): no layout database of the flow"; exit 1; }; \
+	echo "eqcheck-$(1): netlist of $$$$odb"; \
+	NETLIST_ODB=$$$$odb NETLIST_OUT=$$$$check/inputs/final.v \
+	  $(LAYPNR) -exit tools/final_netlist.tcl > $$$$check/final_netlist.log 2>&1 \
+	  || { tail -20 $$$$check/final_netlist.log; exit 1; }; \
+	cp -r $(SYNTH_BUILD)/$(1)/stages $$$$check/inputs/stages; \
+	echo "eqcheck-$(1): reference from the RTL"; \
+	$(GATESYN) ref --top $(1) $$(foreach lib,$$(STDCELL_LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
+	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
+	  --remove-port scan_out --findings $$$$check/inputs/ref.findings \
+	  -o $$$$check/inputs/ref.v $$(RTL_$(1)) $(BOXES_$(1)) > $$$$check/ref.log 2>&1 \
+	  || { tail -20 $$$$check/ref.log; exit 1; }; \
+	{ echo "input_paths:"; \
+	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
+	  echo "  - ['inputs/final.v', 'inputs/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: $$(call yaml_list,$$(STDCELL_LIBS) $$(MACRO_LIBS))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $$(call yaml_list,$(CLOCKS_$(1)))"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "ignored_cells: [TAPCELL*, FILLER*, DECAP*]"; \
+	  $(if $(filter-out clk,$(CLOCKS_$(1))),echo "control_rule: off";) \
+	  echo "budget_wall_s: $(EQCHECK_WALL)"; \
+	  echo "threads: 4"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $$$$check/job.yaml; \
+	cd $$$$check && $(EQCHECK) --config job.yaml
+endef
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
