@@ -155,9 +155,9 @@ yaml_comma := ,
 yaml_list = [$(subst $(yaml_space),$(yaml_comma)$(yaml_space),$(strip $(1)))]
 
 define eqcheck_rules
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): $(BOXES_$(1))
-	@test -x "$(LAYPNR)" || { echo "eqcheck-$(1): laypnr not found"; exit 1; }
+.PHONY: equiv-$(1)
+equiv-$(1): $(BOXES_$(1))
+	@test -x "$(LAYPNR)" || { echo "equiv-$(1): laypnr not found"; exit 1; }
 	@mkdir -p $(SYNTH_BUILD)/$(1)/eqcheck
 	@set -e; \
 	check=$$$$(cd $(SYNTH_BUILD)/$(1)/eqcheck && pwd -P); \
@@ -168,13 +168,13 @@ eqcheck-$(1): $(BOXES_$(1))
 	  results=$$$$($(call flow_make,$(1)) print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p'); \
 	  odb=$$$$(ls -t $$$$results/*.odb 2>/dev/null | head -1); \
 	fi; \
-	test -n "$$$$odb" || { echo "eqcheck-$(1): no layout database of the flow"; exit 1; }; \
-	echo "eqcheck-$(1): netlist of $$$$odb"; \
+	test -n "$$$$odb" || { echo "equiv-$(1): no layout database of the flow"; exit 1; }; \
+	echo "equiv-$(1): netlist of $$$$odb"; \
 	NETLIST_ODB=$$$$odb NETLIST_OUT=$$$$check/inputs/final.v \
 	  $(LAYPNR) -exit tools/final_netlist.tcl > $$$$check/final_netlist.log 2>&1 \
 	  || { tail -20 $$$$check/final_netlist.log; exit 1; }; \
 	cp -r $(SYNTH_BUILD)/$(1)/stages $$$$check/inputs/stages; \
-	echo "eqcheck-$(1): reference from the RTL"; \
+	echo "equiv-$(1): reference from the RTL"; \
 	$(GATESYN) ref --top $(1) $$(foreach lib,$$(STDCELL_LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
 	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
 	  --remove-port scan_out --findings $$$$check/inputs/ref.findings \
@@ -201,3 +201,12 @@ eqcheck-$(1): $(BOXES_$(1))
 	cd $$$$check && $(EQCHECK) --config job.yaml
 endef
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+
+# TOOL CHECK
+# CI stops here, before any long step, when a tool of the flow is not installed.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(POPPY) $(EQCHECK) laypnr signoff openroad yosys verilator klayout; do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "tools-check: $$tool not found"; exit 1; }; \
+	done
+	@echo "tools-check: every tool found"
