@@ -24,6 +24,11 @@ if {![info exists ::env(SCAN_PINS_FREE)] || $::env(SCAN_PINS_FREE) ne "1"} {
   set test_level [expr {$timing_mode eq "shift" ? 1 : 0}]
   set_case_analysis $test_level [get_ports scan_en]
   set_case_analysis $test_level [get_ports test_mode]
+} else {
+  # The test pins change only in shift, at 100 MHz, so in the flow they may take 13 core cycles
+  # to reach the scan flops and clock gates. Sign-off holds them by case analysis instead.
+  set_multicycle_path -setup 13 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 12 -from [get_ports {scan_en test_mode}]
 }
 
 # DERATES

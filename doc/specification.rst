@@ -448,9 +448,11 @@ from the first synthesis.
 The die width ``W`` and height ``H`` follow from two equations. West
 two-thirds: ``H = 4 * h_lane + 3 * 5 + 5 + 5`` and
 ``2W/3 = 6 + w_lane + 12``, with each lane's core sized for 63% utilization.
-East third: ``W/3 = 12 + 20.33 + 8 + w_xbar + 5`` beside the map, with the
-lower arm ``0.6 H`` tall and the crossbar's core sized for 52%. The solution
-from the first synthesis is recorded in the floorplan notes
+East third: ``W/3 = 20.33 + 8 + w_xbar + 5`` beside the map (the vertical
+channel is counted once, in the west two-thirds), with the crossbar spanning
+the lower arm, ``0.6 H - 5`` tall, and its core sized for 52%. The lower arm
+must hold the map above the south channel, so ``H`` is at least 286 um. The
+solution from the first synthesis is recorded in the floorplan notes
 (doc/floorplan.rst).
 
 Layers and power

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] .. floorplan_util.tcl]
+
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+
+# WEST
+# Pixels enter along the whole edge, at the height of the lane in the top. Scan sits at the north
+# end, where every chain starts and ends.
+set scan [concat [port_bits scan_en] [port_bits test_mode] [port_bits scan_in] [port_bits scan_out]]
+set markers [concat [port_bits pix_valid] [port_bits pix_line] [port_bits pix_swath] [port_bits pix_region]]
+spread_pins $scan west [expr {$die_y1 - 1.0}] [expr {$die_y1 - 6.0}] M4
+spread_pins $markers west [expr {$die_y1 - 7.5}] [expr {$die_y1 - 10.0}] M4
+spread_pins [port_bits pix_data] west [expr {$die_y1 - 11.5}] [expr {$die_y0 + 1.0}] M4
+
+# SOUTH
+# References climb from the south edge of the top, spread over the west half of the lane.
+set references [concat [port_bits ref_valid] [port_bits ref_line] [port_bits ref_data] [port_bits ref_credit]]
+spread_pins $references south [expr {$die_x0 + 4.0}] [expr {$die_x0 + 115.0}] M3
+
+# EAST
+# The register bus and the reset come from the top's vertical channel, and results leave down it.
+set control [concat [port_bits rst_n] [port_bits cb_req] [port_bits cb_write] [port_bits cb_addr] \
+  [port_bits cb_wdata] [port_bits cb_rdata]]
+set results {}
+foreach bus {res_valid res_line res_swath res_region res_d2d res_d2d_valid res_abs res_array \
+  res_array_valid res_array_pitch} {
+  lappend results {*}[port_bits $bus]
+}
+spread_pins $control east [expr {$die_y1 - 1.0}] [expr {$die_y1 - 16.0}] M4
+spread_pins $results east [expr {$die_y1 - 18.0}] [expr {$die_y0 + 1.0}] M4
+
+# NORTH
+# The clock enters at the middle, so the lane's tree reaches both ends alike.
+spread_pins [port_bits clk] north [expr {($die_x0 + $die_x1) / 2}] [expr {($die_x0 + $die_x1) / 2}] M3
