@@ -128,6 +128,10 @@ module dsel_lane
   logic                    input_run_long_enough;
   logic                    input_first_line;
   logic [2:0]              stage_first_line;
+  logic                    input_line_start;
+  logic [2:0]              stage_line_start;
+  logic [COLUMN_BITS-1:0]  word_position;   // of the next word in its line
+  logic                    on_first_line;   // the next word lies on line 0
 
   assign input_pitch = table_switch ? staged_pitch[pix_region] : active_pitch[pix_region];
 
@@ -153,7 +157,20 @@ module dsel_lane
   end
 
   assign input_run_long_enough = (input_run_count >> RUN_SHIFT) > RUN_BITS'(input_pitch);
-  assign input_first_line = pix_swath | (!pix_line & stage_first_line[1]);
+  // Columns and line 0 follow the word count from the swath marker, so a
+  // missing or early pix_line moves neither.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_position <= '0;
+      on_first_line <= 1'b0;
+    end else if (pix_valid) begin
+      word_position <= pix_swath ? COLUMN_BITS'(1) : word_position + 1'b1;
+      on_first_line <= pix_swath | (on_first_line & ~&word_position);
+    end
+  end
+
+  assign input_line_start = pix_swath | (word_position == '0);
+  assign input_first_line = pix_swath | on_first_line;
 
   always_ff @(posedge stage_clock[1]) begin
     run_count <= input_run_count;
@@ -177,6 +194,7 @@ module dsel_lane
   assign stage_live[0] = pix_data;
   assign stage_address[0] = write_pointer;
   assign stage_first_line[0] = input_first_line;
+  assign stage_line_start[0] = input_line_start;
 
   // table lookup for the word in the input register
   assign stage_score_shift[1] = active_score_shift[stage_region[1]];
@@ -209,14 +227,17 @@ module dsel_lane
     if (stage <= 2) begin : g_address
       logic [ADDRESS_BITS-1:0] address;
       logic                    first_line;
+      logic                    line_start;
 
       always_ff @(posedge stage_clock[stage]) begin
         address <= stage_address[stage-1];
         first_line <= stage_first_line[stage-1];
+        line_start <= stage_line_start[stage-1];
       end
 
       assign stage_address[stage] = address;
       assign stage_first_line[stage] = first_line;
+      assign stage_line_start[stage] = line_start;
     end
 
     if (stage >= 2 && stage <= 3) begin : g_fx
@@ -313,7 +334,7 @@ module dsel_lane
     .reference_word     (reference_word),
     .reference_present  (reference_present),
     .reference_usable   (reference_usable),
-    .line_start         (stage_line[2]),
+    .line_start         (stage_line_start[2]),
     .first_line         (stage_first_line[2]),
     .fx                 (stage_fx[3]),
     .fy                 (stage_fy[5]),
@@ -334,7 +355,7 @@ module dsel_lane
     .write_address      (stage_address[1][COLUMN_BITS-1:0]),
     .write_data         (stage_live[1]),
     .live               (stage_live[3:2]),
-    .line_start         (stage_line[2]),
+    .line_start         (stage_line_start[2]),
     .first_line         (stage_first_line[2]),
     .score_shift        (stage_score_shift[4]),
     .absolute_score     (res_abs)
