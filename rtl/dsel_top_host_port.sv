@@ -2,6 +2,7 @@
 module dsel_top_host_port (
   input  logic        host_clk,
   input  logic        host_reset_n,
+  input  logic        host_reset_pin_n,  // raw host_rst_n
   input  logic        scan_en,
   input  logic        cfg_req,
   output logic        cfg_ack,
@@ -12,6 +13,7 @@ module dsel_top_host_port (
 );
 
   logic performed_sync;
+  logic acknowledge;
   logic capture;
   logic capture_enable;
   logic capture_clk;
@@ -34,14 +36,18 @@ module dsel_top_host_port (
 
   always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
-      cfg_ack <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
-      cfg_ack <= performed_sync;
+      acknowledge <= performed_sync;
     end
   end
 
+  // The reset pin masks the acknowledge at once, because the synchronized
+  // reset reaches the flop only two edges later.
+  assign cfg_ack = acknowledge & host_reset_pin_n;
+
   // READ DATA
-  assign capture = performed_sync & ~cfg_ack;
+  assign capture = performed_sync & ~acknowledge;
   assign capture_enable = capture | ~host_reset_n;
 
   dsel_clock_gate u_capture_gate (

@@ -136,15 +136,16 @@ module tarifa_dsel
 
   // REGISTER PORT
   dsel_top_host_port u_host_port (
-    .host_clk     (host_clk),
-    .host_reset_n (host_reset_n),
-    .scan_en      (scan_en),
-    .cfg_req      (cfg_req),
-    .cfg_ack      (cfg_ack),
-    .cfg_rdata    (cfg_rdata),
-    .request      (host_request),
-    .performed    (performed),
-    .read_data    (read_data)
+    .host_clk         (host_clk),
+    .host_reset_n     (host_reset_n),
+    .host_reset_pin_n (host_rst_n),
+    .scan_en          (scan_en),
+    .cfg_req          (cfg_req),
+    .cfg_ack          (cfg_ack),
+    .cfg_rdata        (cfg_rdata),
+    .request          (host_request),
+    .performed        (performed),
+    .read_data        (read_data)
   );
 
   dsel_top_core_port u_core_port (
