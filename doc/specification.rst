@@ -55,7 +55,9 @@ last. A swath may follow the previous one in the next cycle. Results keep
 leaving at the fixed latency after the last word, so a swath drains without
 further input, also while the next swath has begun.
 
-The top counts words and lines. A stream error (sticky ``ERROR.stream``) is
+The top and the lanes count words from the swath marker, 32 to a line, and
+columns, line indices and regions follow that count. ``pix_line`` is only
+checked against it. A stream error (sticky ``ERROR.stream``) is
 flagged when ``pix_valid`` falls inside a line, when a line starts with a word
 that lacks ``pix_line``, when ``pix_line`` arrives before 32 words of the line
 have passed, or when a new line starts after one or more idle cycles without
@@ -258,7 +260,10 @@ Array delay lines
 
 Alignment buffer
   Reference words wait in a 128-word buffer (two ``fakeregfile_128x64``) of 96
-  pixel bits and the line marker. Each live word takes the oldest word.
+  pixel bits and the line marker. Each live word takes the oldest word. A
+  reference word serves a live word if it reaches the lane's pins at least two
+  cycles before the live word does; both streams pass one top register, so
+  the same holds at the top's pins.
   A live word that marks a line and a reference word that does not, or the
   reverse, sets the lane's ``ref_misaligned`` flag, and the die-to-die result
   of that word is invalid. When the buffer is empty, the live word's result is
@@ -380,8 +385,8 @@ synchronous reset.
 ``host_rst_n`` (register port)
   Resets the register-port block in ``host_clk`` and, through a synchronizer
   in ``clk``, its core-side handshake flops. An access that the core had
-  performed before the reset stays performed. ``cfg_ack`` is low during the
-  reset and no request is taken.
+  performed before the reset stays performed. The reset pin masks ``cfg_ack``
+  at once, so it is low for the whole reset, and no request is taken.
 
 Minimum lengths: ``rst_n`` low for 16 ``clk`` cycles, ``host_rst_n`` low for 4
 ``host_clk`` cycles, both with their clocks running. These cover the two

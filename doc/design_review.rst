@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked from the requirements and the plan alone. Each finding below came with
+a failing case, which the plan, the specification and the RTL now answer. The
+last column names the testbench run (``+test=NAME``) or the layout run that
+covers the finding. A second reading of the amended plan found C1 to C5.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Beside the notch a lane row needed 8 + 215 + 10 + 20.3 = 253 um against
+       233 um, and the lane stack was 300 um in a 290-um die.
+     - Map moved into the lower arm's east third, upright under the notch's
+       south-west corner; vertical channel of 12 um; die derived from one
+       equation per column at the first synthesis.
+     - Floorplan check on the placed top: map position, channels at most
+       12 um, lane and crossbar utilization within two points.
+   * - R2
+     - serious
+     - With the map above it, the crossbar had 13,500 um2 (56%, 61% in
+       revision B); filling the east third gave 41% and broke the channel
+       rule.
+     - Map and crossbar side by side in the east third, the crossbar spanning
+       the lower arm's height.
+     - Utilization measured by the floorplan check on both revisions.
+   * - R3
+     - serious
+     - Two columns of six 128x64 macros (201.6 um) do not fit the lower arm
+       (174 um).
+     - Four columns of three, one column a lane, 101 um tall, mirrored so that
+       pins face the steering logic.
+     - Macro placement and orientation in the floorplan check; crossbar
+       placement run.
+   * - R4
+     - serious
+     - Back-to-back swaths with one region on both sides: at the new swath's
+       line 1 (p = 2) the delay lines return lines 1023 and 1021 of the old
+       swath, and the regions match.
+     - The border check needs a run of ``64p`` words of the live word's own
+       swath (see C4).
+     - ``+test=boundary``: back-to-back swaths, one region across the
+       boundary, every pitch.
+   * - R5
+     - serious
+     - The prefetch read tile row 0 from the old map during the last tile row,
+       and a short swath had no row 0 at all, so the map sat on the latency
+       path at a swath start.
+     - Row-0 buffer with its own fill after reset and after writes to entries
+       0 to 15, a ready bit, and a minimum idle time.
+     - ``+test=short``: a short swath over a tile-row change, a map reload,
+       and the first swath exactly at the minimum idle time.
+   * - R6
+     - serious
+     - The 128 initial credits go out one a cycle; once both streams run, the
+       returns fill the wire and the references stay behind for the whole
+       swath.
+     - Initial grant from 16 cycles after reset, idle time derived in the
+       specification, frame-store credit count reset with ``rst_n``; a word
+       without credit is dropped with a sticky error.
+     - ``+test=short``; ``+test=core_reset``: core reset alone in mid-traffic
+       and a reference word sent without credit.
+   * - R7
+     - serious
+     - A core reset during a register transfer withdrew ``cfg_ack`` shortly
+       after it rose, so the write was either done and cleared or repeated.
+     - Core-side handshake flops reset by ``host_rst_n`` only; an acknowledge
+       holds with its data until ``cfg_req`` falls (see also C3).
+     - ``+test=reset_transfer``: core reset in each cycle of a write and of a
+       read, at random ``host_clk`` phases.
+   * - R8
+     - minor
+     - A pitch write mid-swath made the second delay line return line
+       ``y-5`` for a centre at ``y-4`` while the region check passed.
+     - Each delay-line word stores its pitch; the check requires it to equal
+       the live pitch. Tables take effect at the next swath marker.
+     - ``+test=boundary``: a pitch write mid-swath.
+   * - R9
+     - minor
+     - Steering at read-out needs each word's region 128 cycles after
+       arrival, and the retiming macros are full with scores.
+     - Flop side arrays in the crossbar, 128 words by 6 bits a lane.
+     - ``+test=regions``: regions changing every tile row, a different
+       detector per region.
+   * - R10
+     - minor
+     - The plan's figures gave 65.4% for a lane and 48.6% for the crossbar.
+     - Estimate table corrected.
+     - First synthesis counts and the floorplan check.
+   * - R11
+     - minor
+     - The crossbar's east edge was both on the die edge and behind a 5-um
+       output channel.
+     - The crossbar sits 5 um inside the die edge and moves with it in
+       revision B.
+     - Revision B pin comparison.
+   * - R12
+     - minor
+     - "Read data registered first" contradicted the region check on the
+       delay lines' read data.
+     - The delay-line check is the one exception: 240 ps derated clock to
+       output, about 100 ps of compare and 35 ps of setup in 719 ps.
+     - Placed timing report of that path at the slow corner.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - Swath S2 follows S1 at once with new tables. If the crossbar switches
+       at the marker, S1's last lines are steered with S2's tables; if it
+       switches when S2's first word leaves its buffers, a host write meant
+       for S3 can land in between and reach S2 in the crossbar only.
+     - The crossbar loads its tables when the marked word leaves its
+       buffers, and the top holds every partition write from the marker's
+       cycle at its pins for ``SWITCH_HOLD`` cycles.
+     - ``+test=boundary`` (a write held after a marker, tables checked on
+       both swaths).
+   * - C2
+     - serious
+     - On line 0 of a swath the absolute and die-to-die detectors read the
+       previous swath's last line, or random data after power-up.
+     - On line 0 the current line stands in for the previous one in both
+       detectors.
+     - Every run scores line 0 against the reference model.
+   * - C3
+     - serious
+     - A core reset clears an issued access on the core side while the
+       handshake still records it as issued, so ``cfg_ack`` never rises or a
+       lost write is acknowledged.
+     - A core reset returns an issued but unacknowledged access to the
+       pending state; it is performed again after the reset and only then
+       acknowledged.
+     - ``+test=reset_transfer``.
+   * - C4
+     - serious
+     - With one cycle without a word in line 10, the line-index check passes
+       an array result whose lines straddle the gap, and the crossbar files
+       it under the wrong word.
+     - The line-index condition is replaced by a run of at least ``64p``
+       words in consecutive cycles since the swath marker or the last gap.
+     - ``+test=gap``.
+   * - C5
+     - serious
+     - After a core reset alone, the rest of the interrupted swath arrives
+       without a marker, consumes the next swath's first references, and
+       shifts its die-to-die compare by two lines.
+     - After a core reset the top ignores every pixel word until one carries
+       ``pix_swath``; the idle time is measured up to that word.
+     - ``+test=core_reset``.
