@@ -40,48 +40,69 @@ module dsel_top_west
 
   // STREAM STATE
   logic                       accept;
+  logic                       accept_enabled;
   logic                       line_start;
   logic                       previous_accepted;
-  logic [WORD_INDEX_BITS-1:0] next_word;          // index of a word that continues the line
-  logic [LINE_INDEX_BITS-1:0] line_index;         // line of the last word, held at the last line
+  logic                       previous_first_word;  // the last word accepted began a line
+  logic [WORD_INDEX_BITS-1:0] next_word;            // index of a word that continues the line
+  logic [WORD_INDEX_BITS-1:0] following_word;
+  logic [LINE_INDEX_BITS-1:0] line_index;           // line of the last word, held at the last line
   logic                       last_line;
   logic [TILE_ROW_BITS-1:0]   tile_row;
-  logic                       row_boundary;       // a new line would begin a tile row
+  logic                       row_boundary;         // a new line would begin a tile row
 
   // REGION LOOKUP
   logic [511:0]                 source_regions;
+  logic [LANES*REGION_BITS-1:0] swath_region;
+  logic [LANES*REGION_BITS-1:0] line_region;
+  logic [LANES*REGION_BITS-1:0] second_region;
+  logic [LANES*REGION_BITS-1:0] following_region;
+  logic [LANES*REGION_BITS-1:0] held_region;
+  logic [LANES*REGION_BITS-1:0] word_region;
   logic [LANES*REGION_BITS-1:0] region;
 
-  assign accept = pix_valid & (stream_enabled | pix_swath);
+  assign accept = pix_valid & (accept_enabled | pix_swath);
   assign line_start = pix_line & ~pix_swath;
   assign last_line = &line_index;
   assign tile_row = line_index[LINE_INDEX_BITS-1:TILE_LINE_BITS];
   assign row_boundary = (&line_index[TILE_LINE_BITS-1:0]) & (tile_row != LAST_TILE_ROW);
+  assign following_word = next_word + WORD_INDEX_BITS'(1);
+
+  // STREAM ENABLE
+  // accept_enabled copies stream_enabled for the accept logic, so that the
+  // pixel pins need not reach the flop that STATUS reads near the register port.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stream_enabled <= 1'b0;
+      accept_enabled <= 1'b0;
+    end else if (pix_valid & pix_swath) begin
+      stream_enabled <= 1'b1;
+      accept_enabled <= 1'b1;
+    end
+  end
 
   // COUNTERS
   // A word with pix_swath starts a line even without pix_line.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       previous_accepted <= 1'b0;
+      previous_first_word <= 1'b0;
       next_word <= '0;
       line_index <= '0;
-      stream_enabled <= 1'b0;
     end else begin
       previous_accepted <= accept;
+      previous_first_word <= accept & (pix_line | pix_swath);
       if (accept) begin
         if (pix_line | pix_swath) begin
           next_word <= WORD_INDEX_BITS'(1);
         end else begin
-          next_word <= next_word + WORD_INDEX_BITS'(1);
+          next_word <= following_word;
         end
         if (pix_swath) begin
           line_index <= '0;
         end else if (pix_line & ~last_line) begin
           line_index <= line_index + LINE_INDEX_BITS'(1);
         end
-      end
-      if (pix_valid & pix_swath) begin
-        stream_enabled <= 1'b1;
       end
     end
   end
@@ -127,8 +148,6 @@ module dsel_top_west
   end
 
   // REGION LOOKUP
-  // Only the final choice between the swath, line and word candidates waits
-  // for the marker pins.
   always_comb begin
     if (load_from_row0) begin
       source_regions = row0_regions;
@@ -139,18 +158,54 @@ module dsel_top_west
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (pix_swath) begin
-        region[REGION_BITS*lane +: REGION_BITS] = row0_regions[LANE_REGION_BITS*lane +: REGION_BITS];
-      end else if (pix_line & row_boundary) begin
-        region[REGION_BITS*lane +: REGION_BITS] = next_regions[LANE_REGION_BITS*lane +: REGION_BITS];
-      end else if (pix_line) begin
-        region[REGION_BITS*lane +: REGION_BITS] = source_regions[LANE_REGION_BITS*lane +: REGION_BITS];
+  // Candidates
+  // A word that continues the line takes the region read a cycle early for the
+  // word after the last accepted one, or the held region after an idle cycle.
+  // Word 1 is read in its own cycle, because the row that its line uses is
+  // known only once the marked word has been accepted.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int ROW_OFFSET = LANE_REGION_BITS * lane;
+    localparam int REGION_OFFSET = REGION_BITS * lane;
+
+    assign swath_region[REGION_OFFSET +: REGION_BITS] = row0_regions[ROW_OFFSET +: REGION_BITS];
+    assign line_region[REGION_OFFSET +: REGION_BITS] = row_boundary ? next_regions[ROW_OFFSET +: REGION_BITS]
+                                                                    : source_regions[ROW_OFFSET +: REGION_BITS];
+    assign second_region[REGION_OFFSET +: REGION_BITS] = source_regions[ROW_OFFSET + REGION_BITS +: REGION_BITS];
+
+    always_comb begin
+      if (previous_first_word) begin
+        word_region[REGION_OFFSET +: REGION_BITS] = second_region[REGION_OFFSET +: REGION_BITS];
+      end else if (previous_accepted) begin
+        word_region[REGION_OFFSET +: REGION_BITS] = following_region[REGION_OFFSET +: REGION_BITS];
       end else begin
-        region[REGION_BITS*lane +: REGION_BITS] =
-          source_regions[LANE_REGION_BITS*lane + REGION_BITS*next_word +: REGION_BITS];
+        word_region[REGION_OFFSET +: REGION_BITS] = held_region[REGION_OFFSET +: REGION_BITS];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      following_region[REGION_OFFSET +: REGION_BITS] <=
+        source_regions[ROW_OFFSET + REGION_BITS*following_word +: REGION_BITS];
+    end
+
+    // The reset keeps the lanes' region inputs known until the first swath.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        held_region[REGION_OFFSET +: REGION_BITS] <= '0;
+      end else begin
+        held_region[REGION_OFFSET +: REGION_BITS] <= word_region[REGION_OFFSET +: REGION_BITS];
+      end
+    end
+  end
+
+  // Final choice
+  // In the lookup, only this choice waits for the marker pins.
+  always_comb begin
+    if (pix_swath) begin
+      region = swath_region;
+    end else if (pix_line) begin
+      region = line_region;
+    end else begin
+      region = word_region;
     end
   end
 
