@@ -62,7 +62,7 @@ module dsel_top_west
   logic [LANES*REGION_BITS-1:0] region;
 
   assign accept = pix_valid & (accept_enabled | pix_swath);
-  assign line_start = pix_line & ~pix_swath;
+  assign line_start = (next_word == '0) & ~pix_swath;
   assign last_line = &line_index;
   assign tile_row = line_index[LINE_INDEX_BITS-1:TILE_LINE_BITS];
   assign row_boundary = (&line_index[TILE_LINE_BITS-1:0]) & (tile_row != LAST_TILE_ROW);
@@ -82,7 +82,8 @@ module dsel_top_west
   end
 
   // COUNTERS
-  // A word with pix_swath starts a line even without pix_line.
+  // Words are counted from the swath marker, 32 to a line. pix_line is only
+  // checked against the count, so an early or missing marker moves nothing.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       previous_accepted <= 1'b0;
@@ -91,16 +92,16 @@ module dsel_top_west
       line_index <= '0;
     end else begin
       previous_accepted <= accept;
-      previous_first_word <= accept & (pix_line | pix_swath);
+      previous_first_word <= accept & (pix_swath | (next_word == '0));
       if (accept) begin
-        if (pix_line | pix_swath) begin
+        if (pix_swath) begin
           next_word <= WORD_INDEX_BITS'(1);
         end else begin
           next_word <= following_word;
         end
         if (pix_swath) begin
           line_index <= '0;
-        end else if (pix_line & ~last_line) begin
+        end else if (line_start & ~last_line) begin
           line_index <= line_index + LINE_INDEX_BITS'(1);
         end
       end
@@ -198,11 +199,11 @@ module dsel_top_west
   end
 
   // Final choice
-  // In the lookup, only this choice waits for the marker pins.
+  // In the lookup, only this choice waits for the swath marker pin.
   always_comb begin
     if (pix_swath) begin
       region = swath_region;
-    end else if (pix_line) begin
+    end else if (next_word == '0) begin
       region = line_region;
     end else begin
       region = word_region;
