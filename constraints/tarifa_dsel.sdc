@@ -69,6 +69,10 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n host_rst_n}] $clk_pe
 # A synchronizer samples the reset in its own time, so hold has no meaning there.
 set_false_path -hold -from [get_ports {rst_n host_rst_n}]
 
+# The host reset pin also masks cfg_ack directly, so that the acknowledge is low for the whole reset.
+# The host samples cfg_ack in its own clock and keeps 4 ns of that cycle, as for the other outputs.
+set_max_delay -ignore_clock_latency -from [get_ports host_rst_n] -to [get_ports cfg_ack] $host_period
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
