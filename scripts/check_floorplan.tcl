@@ -1,9 +1,28 @@
 set failures 0
+set open_items {}
 
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  incr failures
+# A miss listed in signoff/pending under floorplan.DESIGN.KEY stays open and is printed, but does
+# not fail the check. Such a row must match a miss, so a stale one fails.
+set pending {}
+if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
+  set handle [open $::env(CHECK_PENDING)]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan\.(\S+)} $line -> item]} {
+      lappend pending $item
+    }
+  }
+  close $handle
+}
+
+proc fail {key message} {
+  global failures pending open_items design
+  if {"$design.$key" in $pending} {
+    puts "OPEN $key: $message"
+    lappend open_items "$design.$key"
+  } else {
+    puts "FAIL $key: $message"
+    incr failures
+  }
 }
 
 proc pass {message} {
@@ -96,7 +115,7 @@ if {$design eq "tarifa_dsel"} {
   if {[llength $points] == 6 && abs($die_area - $l_area) < 1.0} {
     pass "outline is an L of [format %.1f $die_area] um2, notch from ([format %.2f $notch_x], [format %.2f $notch_y])"
   } else {
-    fail "outline is not the L: [llength $points] corners, [format %.1f $die_area] um2 against [format %.1f $l_area]"
+    fail outline "outline is not the L: [llength $points] corners, [format %.1f $die_area] um2 against [format %.1f $l_area]"
   }
 }
 
@@ -131,7 +150,7 @@ if {$aim eq ""} {
 } elseif {abs($utilization - $aim) <= $tolerance} {
   pass "$figure, target $aim%"
 } else {
-  fail "$figure, target $aim% +- $tolerance"
+  fail utilization "$figure, target $aim% +- $tolerance"
 }
 
 # PLACEMENT AND KEEP-OUTS
@@ -152,12 +171,12 @@ foreach inst [$block getInsts] {
   }
 }
 if {$unplaced > 0} {
-  fail "$unplaced instances unplaced"
+  fail placement "$unplaced instances unplaced"
 } else {
   pass "every instance placed"
 }
 if {[llength $outside] > 0} {
-  fail "[llength $outside] instances outside the die or in the notch: [lrange $outside 0 4]"
+  fail notch "[llength $outside] instances outside the die or in the notch: [lrange $outside 0 4]"
 } else {
   pass "no instance outside the die or in the notch"
 }
@@ -170,7 +189,7 @@ foreach row [$block getRows] {
   }
 }
 if {$rows_in_notch > 0} {
-  fail "$rows_in_notch rows in the notch"
+  fail notch "$rows_in_notch rows in the notch"
 } elseif {$notch ne ""} {
   pass "no row in the notch"
 }
@@ -188,7 +207,7 @@ if {[file exists $config]} {
 if {$setting eq [dict get $target top_layer]} {
   pass "router's top layer is $setting"
 } else {
-  fail "router's top layer is '$setting' in $config, not [dict get $target top_layer]"
+  fail layers "router's top layer is '$setting' in $config, not [dict get $target top_layer]"
 }
 set top_level [[$tech findLayer [dict get $target top_layer]] getRoutingLevel]
 set too_high {}
@@ -224,12 +243,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[llength $too_high] > 0} {
-  fail "[llength $too_high] shapes above [dict get $target top_layer], first [lindex $too_high 0]"
+  fail layers "[llength $too_high] shapes above [dict get $target top_layer], first [lindex $too_high 0]"
 } else {
   pass "nothing above [dict get $target top_layer]"
 }
 if {$wires_in_notch > 0} {
-  fail "$wires_in_notch wire shapes in the notch"
+  fail notch "$wires_in_notch wire shapes in the notch"
 } elseif {$notch ne ""} {
   pass "no wire in the notch"
 }
@@ -330,7 +349,7 @@ if {$design eq "tarifa_dsel"} {
   }
 }
 if {[llength $wrong_side] > 0} {
-  fail "[llength $wrong_side] pins on the wrong side, first [lindex $wrong_side 0]"
+  fail pins "[llength $wrong_side] pins on the wrong side, first [lindex $wrong_side 0]"
 } else {
   pass "$side_count pins on their sides"
 }
@@ -420,7 +439,7 @@ if {$design eq "dsel_xbar"} {
   }
 }
 if {[llength $orientation_faults] > 0} {
-  fail "[llength $orientation_faults] macro placement faults, first [lindex $orientation_faults 0]"
+  fail macros "[llength $orientation_faults] macro placement faults, first [lindex $orientation_faults 0]"
 } else {
   pass "[llength $macros] macros upright and facing open space"
 }
@@ -486,9 +505,9 @@ if {$design eq "tarifa_dsel"} {
     }
   }
   if {$widest >= 1e8} {
-    fail "no edge or block faces $widest_at"
+    fail channels "no edge or block faces $widest_at"
   } elseif {$widest > $channel_limit + 0.01} {
-    fail "channel of [format %.2f $widest] um at $widest_at, limit $channel_limit"
+    fail channels "channel of [format %.2f $widest] um at $widest_at, limit $channel_limit"
   } else {
     pass "widest channel [format %.2f $widest] um ($widest_at)"
   }
@@ -587,7 +606,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $plain_flops] > 0} {
-  fail "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]"
+  fail scan "[llength $plain_flops] flops without scan, first [lindex $plain_flops 0]"
 }
 
 set chain_faults {}
@@ -654,12 +673,18 @@ if {$chained != $scan_flops} {
   lappend chain_faults "$chained of $scan_flops scan flops on a chain"
 }
 if {[llength $chain_faults] > 0} {
-  fail "[llength $chain_faults] scan faults, first [lindex $chain_faults 0]"
+  fail scan "[llength $chain_faults] scan faults, first [lindex $chain_faults 0]"
 } else {
   pass "[llength [dict get $target chain_bits]] chains hold all $scan_flops scan flops, balanced per clock, none over $chain_limit"
 }
 
 # VERDICT
+foreach item $pending {
+  if {[string match "$design.*" $item] && $item ni $open_items} {
+    puts "FAIL pending row floorplan.$item matches no miss"
+    incr failures
+  }
+}
 if {$failures > 0} {
   puts "check_floorplan $design: $failures failed"
   exit 1
