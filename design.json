@@ -87,7 +87,9 @@
  "macros": [
   "fakeregfile_128x64",
   "fakeregfile_32x46",
-  "fakeram7_2048x39"
+  "fakeram7_2048x39",
+  "dsel_lane",
+  "dsel_xbar"
  ],
  "platform": "asap7",
  "flow": {
