@@ -8,8 +8,8 @@ rev = "A"
 
 [files]
 synth = "build/synth/tarifa_dsel/synth.v"
-def = "build/flow/tarifa_dsel/$rev/results/asap7/tarifa_dsel/base/6_final.def"
-gds = "build/flow/tarifa_dsel/$rev/results/asap7/tarifa_dsel/base/6_final.gds"
+def = "build/flow/tarifa_dsel/results/asap7/tarifa_dsel/base/6_final.def"
+gds = "build/flow/tarifa_dsel/results/asap7/tarifa_dsel/base/6_final.gds"
 
 [[mode]]
 name = "func"
