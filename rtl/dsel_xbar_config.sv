@@ -50,11 +50,17 @@ module dsel_xbar_config
     .gated_clk   (staged_slot_clk)
   );
 
+  // Writes decode the offset entry by entry. A write at a computed bit
+  // offset comes out of some netlist writers as an out-of-range part select.
   always_ff @(posedge staged_detector_clk) begin
     if (reset) begin
       staged_detector <= '0;
     end else begin
-      staged_detector[cb_addr[REGION_BITS-1:0]*2 +: 2] <= cb_wdata[1:0];
+      for (int region = 0; region < REGIONS; region++) begin
+        if (cb_addr[REGION_BITS-1:0] == REGION_BITS'(region)) begin
+          staged_detector[region*2 +: 2] <= cb_wdata[1:0];
+        end
+      end
     end
   end
 
@@ -64,7 +70,11 @@ module dsel_xbar_config
         staged_slot[slot*SLOT_BITS +: SLOT_BITS] <= SLOT_BITS'(slot);
       end
     end else begin
-      staged_slot[cb_addr[SLOT_BITS-1:0]*SLOT_BITS +: SLOT_BITS] <= cb_wdata[SLOT_BITS-1:0];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (cb_addr[SLOT_BITS-1:0] == SLOT_BITS'(slot)) begin
+          staged_slot[slot*SLOT_BITS +: SLOT_BITS] <= cb_wdata[SLOT_BITS-1:0];
+        end
+      end
     end
   end
 
