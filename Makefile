@@ -15,7 +15,14 @@ LEVEL_LEFS = $(PLATFORM_LEFS) $(if $(filter tarifa_dsel,$(1)),$(foreach part,$(P
 .PHONY: ci bench mutants place early equivalence floorplan-check pictures signoff
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants place early equivalence floorplan-check
+# The function checks and the layout run side by side, each on about half of the machine.
+.PHONY: ci-function ci-layout
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function: bench mutants
+
+ci-layout: place early equivalence floorplan-check
 
 # FUNCTION
 # The partitions are tested where they stand, by the top's testbench.
@@ -26,7 +33,7 @@ bench:
 
 mutants: bench
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out $(CI_OUT)/$$level.mutants || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j 6 --out $(CI_OUT)/$$level.mutants || exit 1; \
 	done
 
 # PLACEMENT
