@@ -76,7 +76,7 @@ A four-phase handshake on ``host_clk``:
 
 An access takes about 8 ``host_clk`` cycles from ``cfg_req`` to ``cfg_ack``,
 longer while a partition write is held after a swath marker (up to
-``SWITCH_HOLD`` core cycles) or a map access waits for the prefetch (up to 16
+``SWITCH_HOLD`` core cycles) or a map access waits for the prefetch (up to 40
 core cycles), and for the whole of a core reset. Addresses that no register
 occupies read as 0 and ignore writes; they are acknowledged like others.
 
@@ -176,6 +176,11 @@ Where requests meet
   sets a bit: the set wins, and the bit stays 1.
 * A map write to entries 0 to 15 while the row-0 buffer is filling: the fill
   starts again after the write, and ``row0_ready`` rises only after it.
+* ``ECC_INJECT`` naming one stored bit twice: the two flips cancel, and the
+  entry is written without error. Indices 39 to 63 name no stored bit and flip
+  nothing.
+* A swath marker inside a line (fewer than 32 words since the last line
+  start): ``ERROR.stream`` is set and the new swath starts at that word.
 * A core reset and a register request: see the reset cases above.
 
 Partition ports

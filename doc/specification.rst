@@ -107,7 +107,8 @@ while ``STATUS.row0_ready`` is low sets ``ERROR.row0_not_ready``, and that
 swath's first tile row takes whatever the row-0 buffer holds.
 
 Map accesses from the register port take the cycles that the prefetch leaves
-free, so they wait at most 16 cycles. A map write during a swath takes effect
+free. They wait at most 40 cycles, when a row-0 fill and a next-row fetch are
+both pending. A map write during a swath takes effect
 for every tile row fetched after it. The host is expected to load the map
 between swaths.
 
