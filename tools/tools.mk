@@ -114,11 +114,12 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # LAYOUT
 # The netlist goes in as the flow's synthesis result. A new netlist or SDC removes 1_synth.odb, so
 # every later stage is redone, and -o keeps make from synthesizing again. The platform overrides
-# DONT_USE_CELLS unless it comes from the command line.
+# DONT_USE_CELLS unless it comes from the command line. The flow's own rules run one at a time:
+# under parallel jobs it looks for the floorplan's SDC before the step that writes it.
 FLOW_TARGET ?= finish
 FLOW_ARGS ?=
 FLOW_DONT_USE ?= $(DONT_USE)
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_BUILD)/$(1)/synth.v) \
   ASAP7_USE_VT="$(SYNTH_VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
