@@ -404,11 +404,12 @@ package dsel_model;
         logic [STORED_BITS-1:0] flip;
         entry = int'(address[10:0]);
         flip = 0;
-        if (ecc_inject[6]) begin
-          flip[ecc_inject[5:0]] = 1'b1;
+        // Two flips of one bit cancel, and an index past the stored bits flips nothing.
+        if (ecc_inject[6] && ecc_inject[5:0] < STORED_BITS) begin
+          flip[ecc_inject[5:0]] = ~flip[ecc_inject[5:0]];
         end
-        if (ecc_inject[14]) begin
-          flip[ecc_inject[13:8]] = 1'b1;
+        if (ecc_inject[14] && ecc_inject[13:8] < STORED_BITS) begin
+          flip[ecc_inject[13:8]] = ~flip[ecc_inject[13:8]];
         end
         map.write(entry, value, flip);
         ecc_inject = 0;

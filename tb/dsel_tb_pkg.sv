@@ -118,13 +118,17 @@ package dsel_tb_pkg;
     endfunction
 
     // Textured background with defects
+    // A quantized image has a flat background and defects of a few units of a
+    // power of two, so that differences often end in zero bits below the score.
     function void build(dsel_random random);
       int base [LANES];
       int texture [LANES][BAND_COLUMNS];
       int noise;
       int defect_percent;
+      bit quantized;
       noise = (random.below(3) == 0) ? 3 : ((random.below(2) == 0) ? 12 : 40);
       defect_percent = random.range(1, 4);
+      quantized = random.chance(25);
       for (int n = 0; n < LANES; n++) begin
         base[n] = random.range(150, 3900);
         for (int x = 0; x < BAND_COLUMNS; x++) begin
@@ -145,6 +149,12 @@ package dsel_tb_pkg;
             end else if (kind < 8) begin
               pixel = random.chance(50) ? 0 : 4095;
               shadow = random.chance(50) ? 0 : 4095;
+            end else if (quantized) begin
+              pixel = base[n];
+              shadow = base[n];
+              if (random.chance(30)) begin
+                pixel = pixel + random.range(-3, 3) * (1 << random.below(8));
+              end
             end else begin
               level = base[n] + texture[n][x] + (y * 7) % 29;
               pixel = level + random.range(-noise, noise);
@@ -217,6 +227,11 @@ package dsel_tb_pkg;
     bit check;
     bit apply;
     int hold;               // host cycles cfg_req stays high after cfg_ack, -1 for a random choice
+    longint take_earliest;  // window for the core cycle whose edge first samples cfg_req, -1 for none
+    longint take_latest;
+    bit flip;               // invert pix_line of the word flip_offset cycles after that edge
+    int flip_offset;
+    longint take_core;
     longint request_host;
     longint request_core;
     longint ack_host;
@@ -232,6 +247,11 @@ package dsel_tb_pkg;
       check = 1;
       apply = 1;
       hold = -1;
+      take_earliest = -1;
+      take_latest = -1;
+      flip = 0;
+      flip_offset = 0;
+      take_core = -1;
       request_host = -1;
       request_core = -1;
       ack_host = -1;

@@ -17,8 +17,10 @@ module tarifa_dsel_tb;
   localparam int PRINT_LIMIT       = 40;
   localparam int ERROR_LIMIT       = 500;
   localparam int LATE_REFERENCE    = 24;
-  localparam int GRANT_LATEST      = 40;
+  localparam int FIRST_CREDIT      = 20;      // synchronizer, partition reset register, lane wait, south register
   localparam int GRANT_DONE        = 200;
+  localparam int SWEEP_FIRST       = -3;
+  localparam int SWEEP_LAST        = 8;
 
   localparam int HOST_IDLE     = 0;
   localparam int HOST_WAIT_ACK = 1;
@@ -88,6 +90,7 @@ module tarifa_dsel_tb;
   real period_ns = 0.7407;
   real host_period_ns = 10.0;
   real host_phase_ns = 0.0;
+  real core_half_ns = 0.0;
   longint watchdog_cycles = 0;
 
   dsel_reference model;
@@ -117,6 +120,7 @@ module tarifa_dsel_tb;
   longint pixel_serial = 0;
   longint serial_cycle [longint];
   longint marker_cycles [$];
+  bit line_flips [longint];     // cycles whose pix_line is inverted
 
   // SWATH PLAN
   int plan_gaps [int];
@@ -124,6 +128,7 @@ module tarifa_dsel_tb;
   bit [LANES-1:0] plan_late_lanes = '0;
   int plan_misaligned [int];
   int plan_unmarked [int];
+  int plan_early_marks [int];
   bit plan_unpredictable = 0;
   bit plan_early = 0;
 
@@ -182,6 +187,12 @@ module tarifa_dsel_tb;
     forever begin
       #(period_ns / 2.0) clk = ~clk;
     end
+  endtask
+
+  // The delay is rounded to the time precision, so the half period is measured.
+  task automatic measure_core_clock();
+    @(posedge clk);
+    core_half_ns = $realtime;
   endtask
 
   task automatic run_host_clock();
@@ -245,6 +256,14 @@ module tarifa_dsel_tb;
       item.valid = 0;
       item.unpredictable = 0;
       item.early = 0;
+    end
+
+    if (line_flips.exists(cycle)) begin
+      if (!item.valid) begin
+        fail("bench: no pixel word to carry an inverted pix_line");
+      end
+      item.line = !item.line;
+      line_flips.delete(cycle);
     end
 
     if (item.valid) begin
@@ -340,8 +359,7 @@ module tarifa_dsel_tb;
       end
       if (pulse === 1'b1) begin
         if (grant_count[n] < CREDITS && grant_check) begin
-          if (grant_count[n] == 0 && (cycle - reset_release_cycle < CREDIT_DELAY ||
-                                      cycle - reset_release_cycle > GRANT_LATEST)) begin
+          if (grant_count[n] == 0 && cycle - reset_release_cycle != FIRST_CREDIT) begin
             fail($sformatf("first credit of band %0d comes %0d cycles after the core reset",
                            n, cycle - reset_release_cycle));
           end
@@ -523,7 +541,7 @@ module tarifa_dsel_tb;
       HOST_IDLE: begin
         if (host_gap > 0) begin
           host_gap--;
-        end else if (host_rst_n && host_queue.size() > 0) begin
+        end else if (host_rst_n && host_queue.size() > 0 && request_timed(host_queue[0])) begin
           host_current = host_queue.pop_front();
           cfg_write = host_current.write;
           cfg_addr = host_current.address;
@@ -531,6 +549,9 @@ module tarifa_dsel_tb;
           cfg_req = 1'b1;
           host_current.request_host = host_cycle;
           host_current.request_core = cycle;
+          if (host_current.flip) begin
+            line_flips[host_current.take_core + host_current.flip_offset] = 1;
+          end
           host_timer = 0;
           host_state = HOST_WAIT_ACK;
         end else begin
@@ -589,6 +610,44 @@ module tarifa_dsel_tb;
         end
       end
     endcase
+  endfunction
+
+  // Core cycle whose rising edge first samples a request raised now. The
+  // margin flags a host edge within a tenth of a core cycle of a core edge.
+  function automatic longint request_take_cycle(output bit margin);
+    real edges;
+    real whole;
+    edges = ($realtime + host_period_ns / 2.0 - core_half_ns) / (2.0 * core_half_ns);
+    whole = $floor(edges);
+    margin = (edges - whole >= 0.1) && (edges - whole <= 0.9);
+    return longint'(whole) + 1;
+  endfunction
+
+  // An access with a window or a flip waits for a host edge that fits.
+  function automatic bit request_timed(dsel_access access);
+    longint take;
+    bit margin;
+    if (access.take_earliest < 0 && !access.flip) begin
+      return 1;
+    end
+    take = request_take_cycle(margin);
+    if (access.flip && !margin) begin
+      return 0;
+    end
+    if (access.take_earliest >= 0) begin
+      if (take < access.take_earliest) begin
+        return 0;
+      end
+      if (take > access.take_latest) begin
+        fail($sformatf("bench: request to 0x%04h misses its window of cycles %0d to %0d", access.address,
+                       access.take_earliest, access.take_latest));
+      end
+    end
+    if (access.flip && take + access.flip_offset <= cycle) begin
+      fail("bench: pix_line inversion lies in the past");
+    end
+    access.take_core = take;
+    return 1;
   endfunction
 
   // Expected switch_pending, -1 where undecided
@@ -690,6 +749,14 @@ module tarifa_dsel_tb;
       @(negedge host_clk);
     end
   endtask
+
+  // A call of a module function among the arguments of new reaches the
+  // constructor as 0 in Verilator, so accesses are made here from plain values.
+  function automatic dsel_access new_access(bit write, logic [15:0] address, logic [31:0] value);
+    dsel_access access;
+    access = new(write, address, value);
+    return access;
+  endfunction
 
   task automatic host_write(logic [15:0] address, logic [31:0] value);
     dsel_access access;
@@ -800,7 +867,9 @@ module tarifa_dsel_tb;
   endfunction
 
   // Random staged tables
-  function automatic dsel_settings random_settings(bit detector_by_quarter);
+  // Paired tables give each region a detector and a pitch such that every
+  // detector meets every pitch.
+  function automatic dsel_settings random_settings(bit paired);
     dsel_settings target;
     target = new();
     for (int r = 0; r < REGIONS; r++) begin
@@ -812,9 +881,9 @@ module tarifa_dsel_tb;
       if (random.chance(12)) begin
         target.region[random.below(LANES)][r] = random_region();
       end
-      target.detector[r] = detector_by_quarter ? 32'(r / 4) : 32'(random.below(4));
+      target.detector[r] = paired ? 32'((r + r / 4) % 4) : 32'(random.below(4));
     end
-    if (detector_by_quarter) begin
+    if (paired) begin
       for (int r = 0; r < REGIONS; r++) begin
         for (int n = 0; n < LANES; n++) begin
           target.region[n][r][1:0] = 2'(r % 4);
@@ -840,10 +909,20 @@ module tarifa_dsel_tb;
     return target;
   endfunction
 
+  // Slot table moved by whole lanes, so that over the runs every slot reads every lane
+  function automatic void rotate_slots(dsel_settings target, int lanes);
+    logic [31:0] rotated [SLOTS];
+    for (int s = 0; s < SLOTS; s++) begin
+      rotated[s] = target.slot[(s + PIXELS * lanes) % SLOTS];
+    end
+    target.slot = rotated;
+  endfunction
+
   function automatic void clear_plan();
     plan_gaps.delete();
     plan_misaligned.delete();
     plan_unmarked.delete();
+    plan_early_marks.delete();
     plan_late_from = -1;
     plan_late_lanes = '0;
     plan_unpredictable = 0;
@@ -874,7 +953,7 @@ module tarifa_dsel_tb;
         end
       end
       item.valid = 1;
-      item.line = (k % LINE_WORDS == 0) && !plan_unmarked.exists(k);
+      item.line = ((k % LINE_WORDS == 0) && !plan_unmarked.exists(k)) || plan_early_marks.exists(k);
       item.swath = (k == 0);
       item.data = image.live[k];
       item.serial = pixel_serial++;
@@ -962,6 +1041,58 @@ module tarifa_dsel_tb;
     fail("bench: reference lead never completes");
   endtask
 
+  // Hardware set against a clearing write
+  // Each trial inverts pix_line of one word at a swept distance from the core
+  // edge that takes the request, which sets the bit once. A read shows whether
+  // the set lands before the access, a clearing write whether it survives.
+  task automatic sweep_set_and_clear(logic [15:0] address, logic [31:0] mask, int first, int last,
+                                     output bit seen [], output bit kept []);
+    seen = new[last - first + 1];
+    kept = new[last - first + 1];
+    for (int offset = first; offset <= last; offset++) begin
+      dsel_access probe;
+      dsel_access clear;
+      dsel_access after;
+      host_write(address, mask);
+      probe = new(0, address, 0);
+      probe.apply = 0;
+      probe.check = 0;
+      probe.flip = 1;
+      probe.flip_offset = offset;
+      host_access(probe);
+      seen[offset - first] = (probe.rdata & mask) != 0;
+
+      host_write(address, mask);
+      clear = new(1, address, mask);
+      clear.apply = 0;
+      clear.flip = 1;
+      clear.flip_offset = offset;
+      host_access(clear);
+      after = new(0, address, 0);
+      after.apply = 0;
+      after.check = 0;
+      host_access(after);
+      kept[offset - first] = (after.rdata & mask) != 0;
+    end
+    host_write(address, mask);
+  endtask
+
+  function automatic void report_sweep(string name, bit seen [], bit kept []);
+    string seen_text;
+    string kept_text;
+    seen_text = "";
+    kept_text = "";
+    foreach (seen[k]) begin
+      seen_text = {seen_text, seen[k] ? "1" : "0"};
+      kept_text = {kept_text, kept[k] ? "1" : "0"};
+    end
+    $display("set against clear in %s from %0d cycles: read %s, after the write %s", name, SWEEP_FIRST,
+             seen_text, kept_text);
+    if (!seen[0] || !kept[kept.size() - 1]) begin
+      fail($sformatf("bench: the sweep of %s does not bracket the clear", name));
+    end
+  endfunction
+
   task automatic host_idle();
     while (host_queue.size() > 0 || host_state != HOST_IDLE) begin
       @(negedge host_clk);
@@ -982,6 +1113,7 @@ module tarifa_dsel_tb;
     layout.stripes(random, 80);
     load_map(layout, lines / 8 + 1);
     target = random_settings(1);
+    rotate_slots(target, 1);
     load_settings(target);
 
     for (int k = 0; k < swaths; k++) begin
@@ -1004,8 +1136,8 @@ module tarifa_dsel_tb;
         end
         case (change)
           0: access = new(1, ADDRESS_XBAR + 16'(OFFSET_SLOT + random.below(SLOTS)), 32'(random.below(SLOTS)));
-          1: access = new(1, lane_address(random.below(LANES), OFFSET_SHIFT), 32'(random.below(256)));
-          2: access = new(1, ADDRESS_BROADCAST + 16'(OFFSET_REGION + random.below(REGIONS)), random_region());
+          1: access = new_access(1, lane_address(random.below(LANES), OFFSET_SHIFT), 32'(random.below(256)));
+          2: access = new_access(1, ADDRESS_BROADCAST + 16'(OFFSET_REGION + random.below(REGIONS)), random_region());
           default: access = new(1, ADDRESS_XBAR + 16'(OFFSET_SLOT + random.below(SLOTS)), 32'(random.below(SLOTS)));
         endcase
         host_access(access);
@@ -1081,8 +1213,8 @@ module tarifa_dsel_tb;
       dsel_access write;
       case (changes)
         0: write = new(1, ADDRESS_BROADCAST + 16'(OFFSET_REGION + 2), {target.region[0][2][31:2], 2'd2});
-        1: write = new(1, lane_address(1, OFFSET_REGION + 3), {target.region[1][3][31:2], 2'd0});
-        2: write = new(1, lane_address(3, OFFSET_REGION + 1), {target.region[3][1][31:2], 2'd1});
+        1: write = new_access(1, lane_address(1, OFFSET_REGION + 3), {target.region[1][3][31:2], 2'd0});
+        2: write = new_access(1, lane_address(3, OFFSET_REGION + 1), {target.region[3][1][31:2], 2'd1});
         default: write = new(1, ADDRESS_XBAR + 16'(OFFSET_SLOT + 7), 32'd30);
       endcase
       host_access(write);
@@ -1126,7 +1258,9 @@ module tarifa_dsel_tb;
     dsel_layout layout;
     dsel_settings target;
     dsel_access write;
+    dsel_access rewrite;
     longint release_cycle;
+    longint marker;
     bring_up();
     layout = new();
     layout.fill(0);
@@ -1155,8 +1289,18 @@ module tarifa_dsel_tb;
 
     // Short swath over a tile row change
     target = random_settings(0);
+    rotate_slots(target, 2);
     load_settings(target);
     enqueue_swath(new_image(12), 300);
+    wait_stream_done();
+
+    // One-line swaths a cycle apart
+    // A period of 33 cycles puts the markers at every position of the
+    // crossbar's 128-word ring.
+    for (int k = 0; k < RETIME_WORDS; k++) begin
+      plan_gaps[0] = (k == 0) ? 0 : 1;
+      enqueue_swath(new_image(1), (k == 0) ? 300 : 0);
+    end
     wait_stream_done();
 
     // Map reload
@@ -1164,6 +1308,24 @@ module tarifa_dsel_tb;
     load_map(layout, 3);
     enqueue_swath(new_image(12), 300);
     enqueue_swath(new_image(12), 0);
+    wait_stream_done();
+
+    // Tile row 0 written just before a back-to-back marker
+    // The row-0 fill starts again and cannot finish before the marker, so the
+    // next swath's first tile row is not predicted.
+    enqueue_swath(new_image(12), 300);
+    plan_early = 1;
+    enqueue_swath(new_image(12), 0);
+    marker = pixel_start_cycle + 12 * LINE_WORDS;
+    wait_until_cycle(marker - 300);
+    rewrite = new(1, ADDRESS_MAP + 16'(random.below(ROW_ENTRIES)), random.word32());
+    rewrite.take_earliest = marker - 19;
+    rewrite.take_latest = marker - 6;
+    host_access(rewrite);
+    wait_stream_done();
+    host_check(ADDRESS_ERROR);
+    wait_row0_ready();
+    enqueue_swath(new_image(12), 300);
     wait_stream_done();
     check_credit_balance();
   endtask
@@ -1184,7 +1346,7 @@ module tarifa_dsel_tb;
 
     // Core reset mid-traffic
     core_reset(CORE_RESET_CYCLES + random.below(24), 0);
-    held = new(1, lane_address(0, OFFSET_REGION + 7), 32'h0000_2B1E);
+    held = new_access(1, lane_address(0, OFFSET_REGION + 7), 32'h0000_2B1E);
     host_queue.push_back(held);
     while (!rst_n) begin
       @(negedge clk);
@@ -1234,7 +1396,7 @@ module tarifa_dsel_tb;
     dsel_access probe;
     int span;
     bring_up();
-    probe = new(1, lane_address(0, OFFSET_REGION + 1), 32'h1234);
+    probe = new_access(1, lane_address(0, OFFSET_REGION + 1), 32'h1234);
     host_access(probe);
     span = int'(probe.done_host - probe.request_host) + 1;
     $display("core reset in each of %0d host cycles of a transfer", span + 1);
@@ -1327,6 +1489,7 @@ module tarifa_dsel_tb;
     dsel_access early;
     dsel_access late;
     dsel_access crowded;
+    dsel_access meeting;
     longint marker;
     int lines;
     lines = 24;
@@ -1345,6 +1508,7 @@ module tarifa_dsel_tb;
     for (int r = 0; r < REGIONS; r++) begin
       target.detector[r] = 32'((r + seed) % 4);
     end
+    rotate_slots(target, 3);
     load_settings(target);
     quiet = new(0, ADDRESS_MAP + 16'd20, 0);
     host_access(quiet);
@@ -1374,7 +1538,15 @@ module tarifa_dsel_tb;
       fail($sformatf("map read during a prefetch takes %0d host cycles, %0d when idle",
                      crowded.ack_host - crowded.request_host, quiet.ack_host - quiet.request_host));
     end
+
+    // Map write meeting the fetch of tile row 1 at the second marker
+    // The fetch goes first, so the second swath keeps the old last entry of the row.
+    meeting = new(1, ADDRESS_MAP + 16'(2 * ROW_ENTRIES - 1), random.word32());
+    meeting.take_earliest = marker + lines * LINE_WORDS - 1;
+    meeting.take_latest = marker + lines * LINE_WORDS + 12;
+    host_access(meeting);
     wait_stream_done();
+    host_check(ADDRESS_MAP + 16'(2 * ROW_ENTRIES - 1));
     check_credit_balance();
   endtask
 
@@ -1395,11 +1567,18 @@ module tarifa_dsel_tb;
     target.detector[1] = 32'(DETECTOR_ABSOLUTE);
     load_settings(target);
 
-    // Gaps and an unmarked line start
+    // Gaps, an unmarked line start and early line markers
+    // The word count places columns, line 0 and tile rows, so an early
+    // pix_line moves none of them.
     plan_gaps[5 * LINE_WORDS] = 1 + random.below(3);
     plan_gaps[10 * LINE_WORDS + 13] = 1 + random.below(4);
     plan_unmarked[13 * LINE_WORDS] = 1;
+    plan_early_marks[5] = 1;
+    plan_early_marks[7 * LINE_WORDS + 31] = 1;
+    plan_early_marks[12 * LINE_WORDS + 1] = 1;
     enqueue_swath(new_image(16), 300);
+    plan_early_marks[31] = 1;
+    plan_early_marks[8 * LINE_WORDS + 16] = 1;
     enqueue_swath(new_image(16), 0);
     wait_stream_done();
     host_check(ADDRESS_ERROR);
@@ -1410,7 +1589,7 @@ module tarifa_dsel_tb;
 
     // Late and misaligned references
     plan_late_from = 15 * LINE_WORDS;
-    plan_late_lanes = 4'b0101;
+    plan_late_lanes = 4'b1111;
     plan_misaligned[15 * LINE_WORDS] = 3;
     plan_misaligned[15 * LINE_WORDS + 9] = 3;
     enqueue_swath(new_image(16), 300);
@@ -1437,6 +1616,7 @@ module tarifa_dsel_tb;
     dsel_settings target;
     dsel_access first;
     dsel_access cut;
+    dsel_access dropped;
     bring_up();
     host_check(ADDRESS_ID);
     host_check(ADDRESS_STATUS);
@@ -1469,7 +1649,7 @@ module tarifa_dsel_tb;
     end
     wait_host_cycles(1);
     host_reset(HOST_RESET_CYCLES, 0);
-    first = new(1, lane_address(2, OFFSET_REGION + 9), 32'h0000_5A0D);
+    first = new_access(1, lane_address(2, OFFSET_REGION + 9), 32'h0000_5A0D);
     host_queue.push_back(first);
     while (!first.done) begin
       @(negedge host_clk);
@@ -1480,11 +1660,33 @@ module tarifa_dsel_tb;
     host_check(lane_address(2, OFFSET_REGION + 9));
     wait_stream_done();
 
+    // Host reset while a partition write waits out the hold after a marker
+    // The core has not performed the write, so the reset drops it, and the
+    // next access goes to another partition.
+    enqueue_swath(new_image(8), 300);
+    wait_until_cycle(pixel_start_cycle + 1);
+    dropped = new_access(1, lane_address(3, OFFSET_REGION + 2), ~model.staged.region[3][2] & REGION_MASK);
+    host_queue.push_back(dropped);
+    while (dropped.request_host < 0) begin
+      @(negedge host_clk);
+    end
+    wait_host_cycles(2);
+    host_reset(HOST_RESET_CYCLES, 0);
+    if (cycle >= marker_cycles[marker_cycles.size() - 1] + SWITCH_HOLD - 16) begin
+      fail("bench: host reset too late in the hold");
+    end
+    while (!host_rst_n) begin
+      @(negedge host_clk);
+    end
+    host_check(ADDRESS_XBAR + 16'(OFFSET_SLOT + 5));
+    host_check(lane_address(3, OFFSET_REGION + 2));
+    wait_stream_done();
+
     // Core reset mid-swath
     enqueue_swath(new_image(8), 300);
     wait_until_cycle(pixel_start_cycle + 100);
     core_reset(CORE_RESET_CYCLES);
-    first = new(1, lane_address(1, OFFSET_SHIFT), 32'h0000_00C3);
+    first = new_access(1, lane_address(1, OFFSET_SHIFT), 32'h0000_00C3);
     host_access(first);
     host_check(lane_address(1, OFFSET_SHIFT));
     host_check(ADDRESS_STATUS);
@@ -1572,6 +1774,21 @@ module tarifa_dsel_tb;
     host_write(ADDRESS_ERROR, 32'h04);
     host_check(ADDRESS_ERROR);
 
+    // One bit named twice, and bits past the stored word
+    host_write(ADDRESS_ECC_INJECT, 32'h0000_4545);
+    host_write(ADDRESS_MAP + 16'd24, layout.entry(1, 8));
+    host_check(ADDRESS_ECC_INJECT);
+    host_check(ADDRESS_MAP + 16'd24);
+    host_write(ADDRESS_ECC_INJECT, 32'h0000_7F67);
+    host_write(ADDRESS_MAP + 16'd25, layout.entry(1, 9));
+    host_check(ADDRESS_MAP + 16'd25);
+    host_check(ADDRESS_ERROR);
+    host_write(ADDRESS_ECC_INJECT, 32'h0000_6A4C);
+    host_write(ADDRESS_MAP + 16'd26, layout.entry(1, 10));
+    host_check(ADDRESS_MAP + 16'd26);
+    host_check(ADDRESS_ERROR);
+    host_write(ADDRESS_ERROR, 32'h04);
+
     host_write(ADDRESS_ECC_INJECT, 32'h0000_6300);
     host_write(ADDRESS_MAP + 16'd21, layout.entry(1, 5));
     host_check(ADDRESS_MAP + 16'd21);
@@ -1621,6 +1838,9 @@ module tarifa_dsel_tb;
     dsel_settings target;
     dsel_image long_image;
     int rows [4] = '{0, 1, TILE_ROWS - 2, TILE_ROWS - 1};
+    bit seen [];
+    bit kept [];
+    int lane;
     bring_up();
     layout = new();
     layout.stripes(random, 85);
@@ -1635,6 +1855,43 @@ module tarifa_dsel_tb;
     long_image = new(MAX_LINES + 8);
     long_image.repeat_lines(new_image(56));
     enqueue_swath(long_image, 300);
+
+    // Set against clear in ERROR
+    // A read samples ERROR in the cycle in which a write would clear it, so a
+    // set that the read misses must survive the write.
+    wait_until_cycle(pixel_start_cycle + 64);
+    sweep_set_and_clear(ADDRESS_ERROR, 32'h1, SWEEP_FIRST, SWEEP_LAST, seen, kept);
+    report_sweep("ERROR.stream", seen, kept);
+    foreach (seen[k]) begin
+      if (!seen[k] && !kept[k]) begin
+        fail($sformatf("ERROR.stream set %0d cycles after the request is lost to the clearing write",
+                       k + SWEEP_FIRST));
+      end
+    end
+
+    // Set against clear in LANE_ERROR
+    // On the register bus a read loads the value after the edge at which a
+    // write lands, so at one distance the read and the write both see the set.
+    lane = random.below(LANES);
+    sweep_set_and_clear(lane_address(lane, OFFSET_LANE_ERROR), 32'h4, SWEEP_FIRST, SWEEP_LAST, seen, kept);
+    report_sweep($sformatf("LANE_ERROR.ref_misaligned of lane %0d", lane), seen, kept);
+    begin
+      int both;
+      both = 0;
+      foreach (seen[k]) begin
+        both += seen[k] && kept[k];
+        if (!seen[k] && !kept[k]) begin
+          fail($sformatf("LANE_ERROR.ref_misaligned set %0d cycles after the request is lost to the clearing write",
+                         k + SWEEP_FIRST));
+        end
+      end
+      if (both == 0) begin
+        fail("LANE_ERROR.ref_misaligned set in the cycle of a clearing write is lost");
+      end
+    end
+    if (pixel_queue.size() == 0) begin
+      fail("bench: the sweeps outlast the long swath");
+    end
     wait_stream_done();
     host_check(ADDRESS_ERROR);
     host_write(ADDRESS_ERROR, 32'h2);
@@ -1917,6 +2174,7 @@ module tarifa_dsel_tb;
 
     fork
       run_core_clock();
+      measure_core_clock();
       run_host_clock();
       watchdog();
     join_none
