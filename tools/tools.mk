@@ -211,3 +211,19 @@ tools-check:
 	  command -v $$tool >/dev/null 2>&1 || { echo "tools-check: $$tool not found"; exit 1; }; \
 	done
 	@echo "tools-check: every tool found"
+
+# FOUR-STATE RESET CHECK
+# The reset bench starts with every register and memory unknown and fails on an unknown control
+# output after the resets. The clock gate cell comes from the kit's models, run without timing.
+RESET_BUILD ?= build/reset
+RESET_FILES = $(RTL_COMMON) $(filter-out $(RTL_COMMON),$(RTL_dsel_lane) $(RTL_dsel_xbar) $(RTL_tarifa_dsel)) \
+  $(wildcard macros/*.sv) $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/tarifa_dsel_reset_tb.sv
+
+.PHONY: reset-check
+reset-check:
+	@mkdir -p $(RESET_BUILD)
+	@printf '%s\n' $(RESET_FILES) > $(RESET_BUILD)/files.f
+	@$(POPPY) sim -f $(RESET_BUILD)/files.f --top tarifa_dsel_reset_tb --seed 1 -nospecify \
+	  > $(RESET_BUILD)/sim.log 2>&1 || { tail -20 $(RESET_BUILD)/sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(RESET_BUILD)/sim.log || { tail -20 $(RESET_BUILD)/sim.log; exit 1; }
+	@echo "reset-check: no control output unknown after reset"
