@@ -21,6 +21,7 @@
   "rtl/dsel_xbar_side.sv",
   "rtl/dsel_xbar_slot.sv",
   "rtl/dsel_top_bus.sv",
+  "rtl/dsel_top_bus_repeater.sv",
   "rtl/dsel_top_core_port.sv",
   "rtl/dsel_top_host_port.sv",
   "rtl/dsel_top_map.sv",

@@ -38,6 +38,7 @@
    "rtl/dsel_lane_registers.sv",
    "rtl/dsel_lane_score.sv",
    "rtl/dsel_top_bus.sv",
+   "rtl/dsel_top_bus_repeater.sv",
    "rtl/dsel_top_core_port.sv",
    "rtl/dsel_top_host_port.sv",
    "rtl/dsel_top_map.sv",

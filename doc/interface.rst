@@ -247,4 +247,6 @@ The top drives ``cb_req`` (one select per partition), ``cb_write``,
 ``E``. A partition takes them at edge ``E+1``, where a write lands in its
 target register. For a read it loads ``cb_rdata`` from a register at edge
 ``E+2`` and holds it 0 in every other cycle. The top captures ``cb_rdata`` at
-edge ``E+3``.
+edge ``E+3``. The crossbar lies across the die from the register port, so
+its bus passes one register stage each way inside the top; at the
+crossbar's pins the timing is the same, counted from the stage's edge.

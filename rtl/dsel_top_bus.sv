@@ -53,7 +53,8 @@ module dsel_top_bus
   } state_t;
 
   state_t               state;
-  logic [1:0]           read_phase;
+  logic [2:0]           read_phase;
+  logic                 read_last;
   logic [4:0]           target;             // cb_req of the access
   logic [HOLD_BITS-1:0] hold_count;
   logic                 marker;
@@ -150,8 +151,8 @@ module dsel_top_bus
             end
           end
           STATE_READ: begin
-            read_phase <= read_phase + 2'd1;
-            if (read_phase == 2'd2) begin
+            read_phase <= read_phase + 3'd1;
+            if (read_last) begin
               state <= STATE_IDLE;
             end
           end
@@ -174,6 +175,10 @@ module dsel_top_bus
 
   assign map_request = (state == STATE_MAP);
 
+  // A partition's read data is taken at the third edge after the launch, the
+  // crossbar's at the fifth, behind the register stage on each way.
+  assign read_last = (read_phase == (target[4] ? 3'd4 : 3'd2));
+
   // DONE
   // An address that no register occupies is acknowledged at once and reads 0.
   always_comb begin
@@ -183,7 +188,7 @@ module dsel_top_bus
       STATE_TOP:    done = pending;
       STATE_LAUNCH: done = 1'b0;
       STATE_FINISH: done = pending;
-      STATE_READ:   done = pending & (read_phase == 2'd2);
+      STATE_READ:   done = pending & read_last;
       STATE_MAP:    done = pending & map_done;
       default:      done = 1'b0;
     endcase

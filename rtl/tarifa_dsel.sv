@@ -417,6 +417,29 @@ module tarifa_dsel
   );
 
   // CROSSBAR
+  // The crossbar lies across the die from the register port, so its bus
+  // takes one register stage each way; its reads finish two cycles later.
+  logic                    xbar_cb_req;
+  logic                    xbar_cb_write;
+  logic [CB_ADDR_BITS-1:0] xbar_cb_addr;
+  logic [31:0]             xbar_cb_wdata;
+  logic [31:0]             xbar_cb_rdata;
+
+  dsel_top_bus_repeater u_xbar_bus (
+    .clk        (clk),
+    .reset_n    (core_reset_n),
+    .request    (cb_req[4]),
+    .write      (command_write),
+    .address    (command_address[CB_ADDR_BITS-1:0]),
+    .write_data (command_data),
+    .read_data  (xbar_rdata),
+    .cb_req     (xbar_cb_req),
+    .cb_write   (xbar_cb_write),
+    .cb_addr    (xbar_cb_addr),
+    .cb_wdata   (xbar_cb_wdata),
+    .cb_rdata   (xbar_cb_rdata)
+  );
+
   dsel_xbar u_xbar (
     .clk              (clk),
     .rst_n            (partition_reset_n[4]),
@@ -434,11 +457,11 @@ module tarifa_dsel
     .res_line         (res_line),
     .res_swath        (res_swath),
     .res_data         (res_data),
-    .cb_req           (cb_req[4]),
-    .cb_write         (command_write),
-    .cb_addr          (command_address[CB_ADDR_BITS-1:0]),
-    .cb_wdata         (command_data),
-    .cb_rdata         (xbar_rdata),
+    .cb_req           (xbar_cb_req),
+    .cb_write         (xbar_cb_write),
+    .cb_addr          (xbar_cb_addr),
+    .cb_wdata         (xbar_cb_wdata),
+    .cb_rdata         (xbar_cb_rdata),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .scan_in          (scan_in[XBAR_SCAN +: XBAR_CHAINS]),
