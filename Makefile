@@ -78,7 +78,53 @@ $(foreach level,$(LEVELS),picture-$(level)): picture-%:
 	  PICTURE_PNG=runs/$*_placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
 # SIGN-OFF
+# Each level in turn, then the project's own checks across the levels. A level's verdict does not
+# stop the others, and the target fails if any of them failed.
 signoff:
+	@failed=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml || failed=1; \
+	done; \
+	$(MAKE) -k signoff-scripts reset-check || failed=1; \
+	exit $$failed
+
+# SIGN-OFF SCRIPTS
+# Checks that lie between the levels, run after the sign-off command. Before routing, make
+# placed-views and then signoff-scripts with SCRIPTS_STAGE=3_place SCRIPTS_VIEWS=$(PLACED_VIEWS)
+# SCRIPTS_CLOCKS=ideal; ir-sum then fails, since only a sign-off run measures the drop.
+SCRIPTS_OUT ?= build/signoff-scripts
+SCRIPTS_STAGE ?= 6_final
+SCRIPTS_VIEWS ?= build/signoff
+SCRIPTS_CLOCKS ?= propagated
+PLACED_VIEWS := build/placed-views
+
+.PHONY: signoff-scripts scan-shift flat-timing levels-summary ir-sum placed-views
+signoff-scripts: scan-shift flat-timing levels-summary ir-sum
+
+scan-shift:
+	python3 scripts/scan_shift.py --stage $(SCRIPTS_STAGE) --out $(SCRIPTS_OUT)/scan_shift
+
+# One session for each corner and mode. All four run before the target fails.
+flat-timing:
+	@mkdir -p $(SCRIPTS_OUT)
+	@failed=0; for corner in SS FF; do for mode in func shift; do \
+	  log=$(SCRIPTS_OUT)/flat_timing_$${corner}_$$mode.log; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_VIEWS=$(SCRIPTS_VIEWS) FLAT_CLOCKS=$(SCRIPTS_CLOCKS) \
+	    sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -E "flat timing|^Error" $$log; \
+	done; done; exit $$failed
+
+levels-summary:
+	python3 scripts/levels_summary.py --stage $(SCRIPTS_STAGE)
+
+ir-sum:
+	python3 scripts/ir_sum.py
+
+placed-views:
+	@mkdir -p $(PLACED_VIEWS)
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml || exit 1; \
+	  blocks=""; \
+	  if [ $$level = tarifa_dsel ]; then blocks="$(foreach part,$(PARTITIONS),$(call RESULTS,$(part))/$(part).lef)"; fi; \
+	  VIEW_DEF=$(call RESULTS,$$level)/3_place.def VIEW_BLOCK_LEFS="$$blocks" VIEW_OUT=$(PLACED_VIEWS)/$$level \
+	    openroad -exit -no_init -no_splash scripts/placed_views.tcl > $(PLACED_VIEWS)/$$level.log 2>&1 \
+	    || { tail -5 $(PLACED_VIEWS)/$$level.log; exit 1; }; \
 	done

@@ -1,0 +1,93 @@
+Sign-off scripts
+================
+
+tarifa-dsel is signed off level by level. The sign-off command times the top with its
+partitions as abstracts, judges each level's static IR drop against that level's own share, and
+runs no scan test. A few targets lie between the levels, so we check them with short scripts of
+our own, which run after the sign-off command. Each script exits non-zero on a miss, and also
+when an input is missing or cannot be read.
+
+Inputs
+------
+
+The scripts read the flow's layout of each level and the sign-off command's output folder of each
+level. Until routing is done, they run on the placed levels (``--stage 3_place``) and on the
+placed views, which ``scripts/placed_views.tcl`` writes with the same folder names as the
+sign-off command but with parasitics estimated from placement.
+
+======================  ====================================================  ==========================
+script                  reads                                                 tools
+======================  ====================================================  ==========================
+scan_shift.py           ``6_final.def`` of every level, the partitions' LEF   OpenROAD, Yosys, Verilator
+flat_timing.tcl         ``layout/final.v`` and ``parasitics/CORNER.spef`` of  OpenSTA
+                        every level, the top's constraints
+levels_summary.py       ``6_final.def`` of every level, the partitions' LEF   Python
+ir_sum.py               ``report.json`` of every level                        Python
+======================  ====================================================  ==========================
+
+Scan shift
+----------
+
+The netlist of each level is written from its layout, and its chains are traced from each
+``scan_in`` port through the SI pins, the buffers and inverters of repair, and at the top
+through the partitions, to the matching ``scan_out`` port. The trace gives each chain's length
+and polarity. SDFH flops drive QN alone, so every flop inverts, and so does every inverter on
+the path.
+
+The netlist is then simulated in Verilator with the cells' functions from the kit's Liberty
+files, our own model of ``ICGx1_ASAP7_75t_R`` and the memory models. Both clocks run at
+100 MHz with ``scan_en`` and ``test_mode`` high. Flops and clock gate latches start from random
+values, and every other input takes a random value in each cycle. Each chain receives random
+bits, and 256 of them must come out at ``scan_out`` exactly one chain length later with the
+chain's polarity. The partitions run at their own pins (8 chains each) and the top with the
+partitions' netlists inside (44 chains), so the partitions' chains are also tested through the
+top's wiring.
+
+Not checked: capture, stuck-at coverage, timing (the simulation has zero delay and two states),
+and the chain limits and balance, which the floorplan check holds.
+
+Flat timing
+-----------
+
+The three netlists are linked under the top in OpenSTA, with the top's parasitics read first
+and each partition's read under its instance path (``u_lane0`` to ``u_lane3``, ``u_xbar``).
+The top's constraints are read in the chosen mode, with the 5% derates they set, and clocks
+are propagated. The partitions' register files get the 10% derates of their own constraints,
+because the top's constraints name only the map. One session times one corner (SS or FF) in one
+mode (func or shift) and reports WNS and TNS for setup and hold. Negative slack fails, and so
+does a loaded net without parasitics. Nets that cross a partition's edge are annotated on both
+sides.
+
+Before the clock tree, ``FLAT_CLOCKS=ideal`` keeps clocks ideal. The port budgets then count
+from the clock edge, as the top's constraints do before the tree.
+
+Not checked: recovery, removal, pulse width, slew, capacitance and fanout, and the partitions'
+port budgets, which each level's sign-off judges.
+
+Cells and utilization
+---------------------
+
+Every level's layout is counted once for each copy that the top places (four lanes, one
+crossbar, the top). Placed cells leave out fill, decap and tap cells. The SLVT share of all
+levels together fails above 35%. The cell count is printed next to the plan's figure of about
+280,000, and is not judged. The utilization of each level is standard cells, taps and macros
+over the core, which fills the die, and at the top the partitions count as macros and the core
+is the L. The free space from each block of the top to the next block or die edge is printed
+in each direction. The floorplan check holds utilization and channels to their targets.
+
+Summed IR drop
+--------------
+
+A rail passes through the top and one partition, so their static drops add. For each supply
+net, we take the worst drop of each level from the items ``drop/NET`` of its ``ir`` check, add
+the worse of lane and crossbar to the top, and fail above 3%. A net missing at any level, or a
+level whose ``ir`` check gave no figure, fails.
+
+Not checked: current density and dynamic drop.
+
+Clock slew
+----------
+
+No level's constraints set ``set_max_transition -clock_path``, so no clock-slew script runs.
+If such a limit is added, the slew at every pin of the clock tree must be measured at each
+corner and mode on the final layout.

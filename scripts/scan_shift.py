@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+LIBERTY = os.path.join(PLATFORM, "lib", "NLDM")
+
+# Partitions first, since the top's chains run through theirs.
+LEVELS = ["dsel_lane", "dsel_xbar", "tarifa_dsel"]
+CHAINS = {"dsel_lane": 8, "dsel_xbar": 8, "tarifa_dsel": 44}
+PARTITIONS = {"tarifa_dsel": ["dsel_lane", "dsel_xbar"]}
+MACROS = {
+    "dsel_lane": ["fakeregfile_128x64", "fakeregfile_32x46"],
+    "dsel_xbar": ["fakeregfile_128x64"],
+    "tarifa_dsel": ["fakeram7_2048x39"],
+}
+CELL_LIBS = [
+    f"asap7sc7p5t_{group}_{vt}_SS_nldm_{stamp}"
+    for vt in ["RVT", "LVT", "SLVT"]
+    for group, stamp in [("SIMPLE", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("AO", "211120.lib.gz"),
+                         ("OA", "211120.lib.gz"), ("SEQ", "220123.lib")]
+]
+
+
+def fail(message):
+    print(f"scan_shift: {message}")
+    sys.exit(1)
+
+
+def run(command, log, cwd=None, env=None):
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd, env=env)
+    if result.returncode != 0:
+        with open(log) as stream:
+            print("".join(stream.readlines()[-20:]), end="")
+        fail(f"{command[0]} failed, log in {log}")
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/base")
+parser.add_argument("--stage", default="6_final")
+parser.add_argument("--out", default="build/scripts/scan_shift")
+parser.add_argument("--seed", type=int, default=1)
+arguments = parser.parse_args()
+os.chdir(ROOT)
+out = os.path.abspath(arguments.out)
+os.makedirs(out, exist_ok=True)
+for tool in ["openroad", "yosys", "verilator"]:
+    if shutil.which(tool) is None:
+        fail(f"{tool} not found")
+
+# CELL MODELS
+# The clock gate's Liberty has a state table, which read_liberty skips, so its model is our own.
+cells = os.path.join(out, "cells.v")
+reads = " ".join(f"read_liberty -ignore_miss_func {os.path.join(LIBERTY, name)};" for name in CELL_LIBS)
+run(["yosys", "-q", "-p", f"{reads} write_verilog -noattr {cells}"], os.path.join(out, "cells.log"))
+
+platform_lefs = [os.path.join(PLATFORM, "lef", name) for name in [
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeregfile_32x46.lef",
+    "fakeram7_2048x39.lef"]]
+
+failures = 0
+for level in LEVELS:
+    folder = os.path.join(out, level)
+    os.makedirs(folder, exist_ok=True)
+    results = arguments.results.format(level=level)
+    layout = os.path.join(results, f"{arguments.stage}.def")
+    partitions = PARTITIONS.get(level, [])
+    lefs = platform_lefs + [os.path.join(arguments.results.format(level=part), f"{part}.lef") for part in partitions]
+    for path in [layout] + lefs:
+        if not os.path.isfile(path):
+            fail(f"{level}: no {path}")
+
+    # NETLIST AND CHAINS FROM THE LAYOUT
+    netlist = os.path.join(folder, "netlist.v")
+    chains = os.path.join(folder, "chains.txt")
+    for stale in [netlist, chains]:
+        if os.path.exists(stale):
+            os.remove(stale)
+    block_chains = " ".join(f"{part} {os.path.join(out, part, 'chains.txt')}" for part in partitions)
+    env = dict(os.environ, SCAN_LEFS=" ".join(lefs), SCAN_DEF=layout, SCAN_NETLIST=netlist, SCAN_CHAINS=chains,
+               SCAN_BLOCK_CHAINS=block_chains)
+    run(["openroad", "-exit", "-no_init", "-no_splash", os.path.join(ROOT, "scripts", "scan_shift.tcl")],
+        os.path.join(folder, "trace.log"), env=env)
+
+    table = {}
+    with open(chains) as stream:
+        for line in stream:
+            entry = re.match(r"chain (\d+) (\d+) ([01])\b", line)
+            if not entry:
+                fail(f"{level}: unread line in {chains}: {line.strip()}")
+            table[int(entry.group(1))] = (int(entry.group(2)), int(entry.group(3)))
+    if sorted(table) != list(range(CHAINS[level])):
+        fail(f"{level}: chains {sorted(table)} in the layout, not 0 to {CHAINS[level] - 1}")
+    with open(os.path.join(folder, "chains.hex"), "w") as stream:
+        for bit in sorted(table):
+            stream.write("%x\n%x\n" % table[bit])
+
+    # PORTS OF THE TESTBENCH
+    # Every clock runs from the shift clock, and every other input but the scan pins is random.
+    with open(netlist) as stream:
+        header = re.search(rf"^module {level} \(.*?\);\n(.*?)\n\n", stream.read(), re.S | re.M)
+    if not header:
+        fail(f"{level}: no module {level} in {netlist}")
+    ports = re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", header.group(1), re.M)
+    declarations, clocks, drives = [], [], []
+    for direction, high, low, name in ports:
+        if name in ["clk", "scan_en", "test_mode", "scan_in", "scan_out"]:
+            continue
+        declarations.append(f"  logic {f'[{high}:{low}] ' if high else ''}{name};")
+        if direction == "input" and name.endswith("clk"):
+            clocks.append(f"  assign {name} = clk;")
+        elif direction == "input" and high:
+            drives.append(f"    for (int index = {low}; index <= {high}; index++) begin\n"
+                          f"      {name}[index] = 1'($urandom);\n    end")
+        elif direction == "input":
+            drives.append(f"    {name} = 1'($urandom);")
+    with open(os.path.join(folder, "scan_shift_ports.svh"), "w") as stream:
+        stream.write("\n".join(declarations + [""] + clocks + ["", "  task automatic drive_inputs();"] + drives
+                                + ["  endtask", ""]))
+
+    # SIMULATION
+    sources = [os.path.join(ROOT, "scripts", "scan_shift_tb.sv"), os.path.join(ROOT, "scripts", "scan_shift_icg.sv"), cells]
+    macros = sorted({macro for part in [level] + partitions for macro in MACROS[part]})
+    sources += [os.path.join(ROOT, "macros", f"{macro}.sv") for macro in macros]
+    sources += [os.path.join(out, part, "netlist.v") for part in partitions] + [netlist]
+    defines = [f"-DSCAN_TOP={level}", f"-DSCAN_CHAINS={CHAINS[level]}"]
+    shutil.rmtree(os.path.join(folder, "obj"), ignore_errors=True)
+    print(f"scan_shift: {level}, {CHAINS[level]} chains of {arguments.stage}, building the simulation")
+    run(["verilator", "--binary", "--timing", "-j", "4", "--x-initial", "unique", "--x-assign", "unique",
+         "-Wno-fatal", "-Wno-lint", "-Wno-style", f"-I{folder}", "--top-module", "scan_shift_tb", "-Mdir", "obj"]
+        + defines + sources,
+        os.path.join(folder, "build.log"), cwd=folder)
+
+    # Flops and clock gates start from random values.
+    log = os.path.join(folder, "shift.log")
+    with open(log, "w") as stream:
+        shift = subprocess.run([os.path.join(folder, "obj", "Vscan_shift_tb"), "+chains=chains.hex",
+                                "+verilator+rand+reset+2", f"+verilator+seed+{arguments.seed}"],
+                               stdout=stream, stderr=subprocess.STDOUT, cwd=folder)
+    with open(log) as stream:
+        text = stream.read()
+    print("".join(f"  {line}\n" for line in text.splitlines() if re.match(r"(PASS|FAIL) chain", line)), end="")
+    if shift.returncode != 0 or f"scan_shift: {CHAINS[level]} chains passed" not in text:
+        print(f"scan_shift: {level} failed, log in {log}")
+        failures += 1
+    else:
+        print(f"scan_shift: {level} passed")
+
+if failures > 0:
+    fail(f"{failures} of {len(LEVELS)} levels failed")
+print(f"scan_shift: every chain of {', '.join(LEVELS)} shifts")
