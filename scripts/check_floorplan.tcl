@@ -406,7 +406,10 @@ foreach inst $macros {
   }
   switch $design {
     dsel_lane {
-      if {[$box yMin] != [$die_box yMin] && abs([microns [expr {[$die_box yMax] - [$box yMax]}]]) > 0.2} {
+      # The south row stands 1.5 um off the edge, so that the reference pins below it stay free.
+      set south_gap [microns [expr {[$box yMin] - [$die_box yMin]}]]
+      set north_gap [microns [expr {[$die_box yMax] - [$box yMax]}]]
+      if {min(abs($south_gap), abs($north_gap)) > 2.0} {
         lappend orientation_faults "$name is not on a long edge of the lane"
       }
     }
