@@ -111,16 +111,7 @@ set core_scan_share [expr {0.25 * $clk_period}]
 set host_scan_share [expr {0.25 * $host_period}]
 set_input_delay {*}$core -max $core_scan_share [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -min 0 [get_ports [concat scan_en test_mode $core_scan_in]]
-
-# In func the chain ends carry register values that the tester does not sample, since it reads
-# scan_out only while shifting. They keep a bound of one full cycle, from the far lanes' last flops
-# to the north pins.
-if {$timing_mode eq "shift"} {
-  set core_scan_out_share $core_scan_share
-} else {
-  set core_scan_out_share 0
-}
-set_output_delay {*}$core -max $core_scan_out_share [get_ports $core_scan_out]
+set_output_delay {*}$core -max $core_scan_share [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$host -max $host_scan_share [get_ports "scan_in\[$host_chain\]"]
 set_input_delay {*}$host -min 0 [get_ports "scan_in\[$host_chain\]"]
