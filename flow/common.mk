@@ -28,9 +28,11 @@ MACRO_LIBS  = $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS    += $(MACRO_LEFS) $(BLOCK_VIEW_LEFS)
 export ADDITIONAL_LIBS    += $(MACRO_LIBS)
 
-# The macros have a typical view only, so both corners read the same file.
+# The macros have a typical view only, so every corner reads the same file. The typical corner
+# serves the partitions' views alone.
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_VIEW_SLOW_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_VIEW_FAST_LIBS)
+export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_VIEW_TYPICAL_LIBS)
 
 # The register files and the map ship without layout.
 export GDS_ALLOW_EMPTY     = fake.*
@@ -56,8 +58,24 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAIN_LIMIT       = 2000
 
 # CLOCK TREE
+# The skew bound keeps the registers of port paths near the mean arrival that the budgets count
+# from. The slew aim leaves room under the 60 ps limit on clock pins at the typical corner.
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/parasitics.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS               = -repair_clock_nets -max_skew 20 -max_sink_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
+# TIMING REPAIR
+# The register files' inputs ask for about 50 ps of hold at every corner. The margins cover the
+# gap between the flow's extraction and sign-off's.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
 # ROUTING
-export MIN_ROUTING_LAYER   = M2
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M5
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/report_final.tcl

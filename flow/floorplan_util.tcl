@@ -39,9 +39,19 @@ proc macros_of {master pattern count} {
 
 # A macro's pins stay on the tracks of M3 to M5 only when its origin lies on 144 nm in x and
 # 48 nm in y.
+#
+# The SRAMs are the exception in x. Their signal pins form one dense column on M4 along the west
+# edge, which at R0 and on the 144 nm grid lies right on an M3 and an M5 track. The router then
+# stacks every pin's via on those two tracks and leaves hundreds of violations beside the column.
+# 16 nm west of the grid the column falls between the tracks, as it does at MY, and the pins are
+# reached along M4.
 proc put_macro {inst x y orient} {
+  set x [snap $x 0.144]
+  if {$orient eq "R0" && [string match fake* [[$inst getMaster] getName]]} {
+    set x [expr {$x - 0.016}]
+  }
   $inst setOrient $orient
-  $inst setLocation [dbu [snap $x 0.144]] [dbu [snap $y 0.048]]
+  $inst setLocation [dbu $x] [dbu [snap $y 0.048]]
   $inst setPlacementStatus FIRM
 }
 

@@ -25,8 +25,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
-  -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# The 32x46 files carry 10 supply stripes on M4 against 43 on the 128x64 ones, and at a 2.4 um
+# pitch their supply dropped 1.1%, over the 1% share of a partition. Their straps are twice as dense.
+set dense_masters [lsearch -all -inline $macro_masters fakeregfile_32x46]
+set macro_masters [lsearch -all -inline -not $macro_masters fakeregfile_32x46]
+if {[llength $macro_masters] > 0} {
+  define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
+    -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
+  add_pdn_connect -grid macros -layers {M4 M5}
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
+if {[llength $dense_masters] > 0} {
+  define_pdn_grid -name dense_macros -voltage_domains CORE -macro -orient {R0 MY} \
+    -cells $dense_masters -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid dense_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.6
+  add_pdn_connect -grid dense_macros -layers {M4 M5}
+  add_pdn_connect -grid dense_macros -layers {M5 M6}
+}

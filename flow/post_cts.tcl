@@ -1,9 +1,204 @@
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each SRAM gets a clock buffer of its own, fed from the branch above the leaf nearest its clock
+# pin, so that it is clocked with its flops; hung on the leaf itself, its pins' tens of fF slowed
+# the edge to 1.6 ns. Only branches that reach the SRAM's old net through buffers and an even
+# count of inverters count, so that no SRAM ends up behind a clock gate.
+proc tree_source {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $inverters]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    if {[string match INV* $master]} {
+      incr inverters
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$driver eq "" || $flops == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set source [tree_source $net]
+  if {$parent eq "NULL" || $source eq "" || [lindex $source 1] % 2 != 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  lappend leaves [list $parent [lindex $source 0] $x $y [[[$driver getInst] getMaster] getName]]
+}
+
+# The rails beside an SRAM are cut short by it and its halo, and a clock buffer at the pin dropped
+# the supply by over 1% at 1.35 GHz. Each buffer stands under the nearest M5 supply strap
+# outside the SRAM instead.
+proc strap_x {pin_x pin_y} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu 1.0]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set best $pin_x
+  set best_distance ""
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || $pin_y < [$wire yMin] || $pin_y > [$wire yMax]} {
+        continue
+      }
+      set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      set over_macro 0
+      foreach box $macros {
+        if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $pin_y > [$box yMin] - $margin && $pin_y < [$box yMax] + $margin} {
+          set over_macro 1
+        }
+      }
+      set distance [expr {abs($x - $pin_x)}]
+      if {!$over_macro && ($best_distance eq "" || $distance < $best_distance)} {
+        set best $x
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+set srams [dict create]
+foreach pin $::sram_clock_pins {
+  lassign $pin inst_name pin_name net_name
+  dict lappend srams $inst_name [list $pin_name $net_name]
+}
+
+dict for {inst_name pins} $srams {
+  set inst [$block findInst $inst_name]
+  lassign [lindex $pins 0] pin_name net_name
+  lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf parent source x y master
+    if {$source ne $net_name} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $parent
+      set best_distance $distance
+      set best_master $master
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 932 "no branch of the $net_name tree for $inst_name"
+  }
+
+  regexp {_ASAP7_75t_(\w+)$} $best_master -> vt
+  set name [string map {. _ [ _ ] _ \\ {}} $inst_name]_clkbuf
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt] $name]
+  set clock_net [odb::dbNet_create $block ${name}_net]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $clock_net
+  }
+  $buffer setLocation [strap_x $pin_x $pin_y] $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 933 "$inst_name clocked by $name on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from its leaf"
+}
+
+# CONSTRAINTS
 # The port budgets follow the tree only once it exists, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PARTITION CLOCK PINS
+# The tree builder balances the top's registers against each partition's latest register, the
+# max_clock_tree_path of its view, while the port budgets of both levels count from the mean
+# arrival. Buffers go onto each partition's clock pin until the mean arrival of its registers,
+# which its views give with the Liberty files, meets that of the top's registers at the slow corner.
+proc clock_pin_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 934 "no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+if {[info exists ::env(BLOCK_VIEW_LATENCIES)]} {
+  set top_mean [mean_clock_arrival clk slow]
+  foreach {master file} $::env(BLOCK_VIEW_LATENCIES) {
+    set stream [open $file]
+    set latency [string trim [read $stream]]
+    close $stream
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      set pin [$inst getName]/clk
+      set iterm [$inst findITerm clk]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set target [expr {$top_mean - $latency}]
+      set before [clock_pin_arrival $pin]
+      set arrival $before
+      set step 20.0
+      set count 0
+      while {$target - $arrival > $step / 2 && $count < 12} {
+        set name [$inst getName]_clock_delay$count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+        set delayed [odb::dbNet_create $block ${name}_net]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $delayed
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set next [clock_pin_arrival $pin]
+        set step [expr {max(5.0, $next - $arrival)}]
+        set arrival $next
+        incr count
+      }
+      utl::info FLW 935 "$pin: $count delay buffers, clock at [format %.1f $before] now [format %.1f $arrival], target [format %.1f $target]"
+    }
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
 repair_timing_helper
 detailed_placement
 check_placement

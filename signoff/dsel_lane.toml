@@ -88,3 +88,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# UNUSED PORT BITS
+# Registers are 32 bits wide and bits not listed read as 0 (interface, Registers). The lane's
+# widest field, the gain, ends at bit 15.
+[[allow]]
+what = "unread_input"
+names = ["cb_wdata[16]", "cb_wdata[17]", "cb_wdata[18]", "cb_wdata[19]", "cb_wdata[20]", "cb_wdata[21]", "cb_wdata[22]", "cb_wdata[23]", "cb_wdata[24]", "cb_wdata[25]", "cb_wdata[26]", "cb_wdata[27]", "cb_wdata[28]", "cb_wdata[29]", "cb_wdata[30]", "cb_wdata[31]"]
+reason = "the lane's registers hold bits 15 to 0; the others read as 0 and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the scan chains and clock gates take scan_en alone; test_mode stands in the port list of every level"

@@ -72,3 +72,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# UNUSED PORT BITS
+# Registers are 32 bits wide and bits not listed read as 0 (interface, Registers). The crossbar's
+# slot map entries and detector codes fit in bits 4 to 0.
+[[allow]]
+what = "unread_input"
+names = ["cb_wdata[5]", "cb_wdata[6]", "cb_wdata[7]", "cb_wdata[8]", "cb_wdata[9]", "cb_wdata[10]", "cb_wdata[11]", "cb_wdata[12]", "cb_wdata[13]", "cb_wdata[14]", "cb_wdata[15]", "cb_wdata[16]", "cb_wdata[17]", "cb_wdata[18]", "cb_wdata[19]", "cb_wdata[20]", "cb_wdata[21]", "cb_wdata[22]", "cb_wdata[23]", "cb_wdata[24]", "cb_wdata[25]", "cb_wdata[26]", "cb_wdata[27]", "cb_wdata[28]", "cb_wdata[29]", "cb_wdata[30]", "cb_wdata[31]"]
+reason = "the crossbar's registers hold bits 4 to 0; the others read as 0 and ignore writes"
+
+[[allow]]
+what = "constant_output"
+names = ["cb_rdata[5]", "cb_rdata[6]", "cb_rdata[7]", "cb_rdata[8]", "cb_rdata[9]", "cb_rdata[10]", "cb_rdata[11]", "cb_rdata[12]", "cb_rdata[13]", "cb_rdata[14]", "cb_rdata[15]", "cb_rdata[16]", "cb_rdata[17]", "cb_rdata[18]", "cb_rdata[19]", "cb_rdata[20]", "cb_rdata[21]", "cb_rdata[22]", "cb_rdata[23]", "cb_rdata[24]", "cb_rdata[25]", "cb_rdata[26]", "cb_rdata[27]", "cb_rdata[28]", "cb_rdata[29]", "cb_rdata[30]", "cb_rdata[31]"]
+reason = "the crossbar's registers hold bits 4 to 0; the others read as 0 and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["lane_valid[1]", "lane_valid[2]", "lane_valid[3]", "lane_line[1]", "lane_line[2]", "lane_line[3]", "lane_swath[1]", "lane_swath[2]", "lane_swath[3]"]
+reason = "the crossbar reads the markers and validity of lane 0 only (interface, dsel_xbar)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the scan chains and clock gates take scan_en alone; test_mode stands in the port list of every level"

@@ -14,5 +14,12 @@ export SCAN_CHAIN_BITS = 0 1 2 3 4 5 6 7
 # PLACEMENT
 export PLACE_DENSITY = 0.70
 
+# CLOCK TREE
+# To reach the registers in the strip west of the reference buffers, the tree builder padded a
+# branch with BUFx2 and BUFx3 stages, which came out 78 ps after the mean once routed. Built from
+# BUFx4 and up, that branch ends 41 ps after it.
+export CTS_ARGS = -repair_clock_nets -max_skew 20 -max_sink_slew 60 \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
 # ROUTING
 export MAX_ROUTING_LAYER = M6

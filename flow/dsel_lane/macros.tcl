@@ -12,16 +12,20 @@ set reference_line [macros_of fakeregfile_32x46 *u_d2d*previous_line* 3]
 # Places a row of macros along one long edge, west to east. Orientations alternate, so each
 # macro with its pins east (MY) faces the next one across a channel for the logic of both,
 # and the others stand back to back.
+#
+# The south row stands off the edge by a strip for the reference pins that lie under it. Flush
+# with the edge, those pins sat inside the macros' obstructions and the router could not reach them.
 proc place_row {insts edge x first_orient} {
   set channel 10.0
   set back 1.08
+  set pin_strip 1.5
   lassign [die_box] die_x0 die_y0 die_x1 die_y1
   set orient $first_orient
   foreach inst $insts {
     if {$edge eq "north"} {
       set y [expr {$die_y1 - [macro_height $inst]}]
     } else {
-      set y $die_y0
+      set y [expr {$die_y0 + $pin_strip}]
     }
     put_macro $inst $x $y $orient
     set x [expr {$x + [macro_width $inst] + ($orient eq "MY" ? $channel : $back)}]

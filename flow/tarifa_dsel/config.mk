@@ -1,8 +1,15 @@
 export DESIGN_NAME = tarifa_dsel
 MACROS = fakeram7_2048x39
 
+# The partitions come in as their routed views: abstract, GDS and one timing view a corner.
+PARTITIONS = dsel_lane dsel_xbar
 PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
-BLOCK_VIEW_LEFS = $(foreach block,dsel_lane dsel_xbar,$(call PARTITION_RESULTS,$(block))/$(block).lef)
+BLOCK_VIEW_LEFS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block).lef)
+BLOCK_VIEW_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib)
+BLOCK_VIEW_FAST_LIBS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_fast.lib)
+BLOCK_VIEW_TYPICAL_LIBS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_typical.lib)
+export BLOCK_VIEW_LATENCIES = $(foreach block,$(PARTITIONS),$(block) $(call PARTITION_RESULTS,$(block))/$(block)_slow.latency)
+export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/6_final.gds)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
@@ -23,4 +30,10 @@ export MACRO_PLACE_HALO   = 1 1
 export PLACE_DENSITY = 0.50
 
 # ROUTING
-export MAX_ROUTING_LAYER = M7
+# The 12 um channel beside the lanes carries the results of lanes 0 and 1, the register bus and
+# the host logic past the notch's corner, where global routing at the platform's quarter held
+# back fell short by some 7% of tracks. Less is held back on the upper layers, which carry long
+# straight runs there. Detailed routing still leaves violations at that corner, where M6 alone
+# crosses the map.
+export MAX_ROUTING_LAYER   = M7
+export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1

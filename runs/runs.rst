@@ -1,0 +1,40 @@
+Layout runs
+===========
+
+One row per layout run that decided something, revision A, at 740.7 ps. WNS and TNS are setup at
+the slow corner and hold WNS is at the fast corner, from the flow's own report of the last stage
+reached (``6_final_timing.rpt`` after routing, ``5_1_grt.log`` at global route or where detailed
+routing did not close, ``4_1_cts.log`` after the tree). Where a run went through sign-off, the
+record gives sign-off's own figures as well. Overflow counts gcell edges over the adjusted capacity at global route. Area is
+the flow's design area with macros, and its utilization. Every run was made on ``ab68380`` with
+the layout scripts and settings of that day not yet committed; the record named in the last
+column tells what changed.
+
+=====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
+run    date        level     stage reached    WNS (ps)    TNS (ps)    hold (ps)  overflow                        DRC        area (um2)      record
+=====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
+L1     2026-12-25  lane      tree             -425.2      -97,592     -646.6     --                              --         7,733 (51%)     clock_tree_a
+L2     2026-12-25  lane      detailed route   +21.8       0           +15.0      12 edges, free tracks           1,198      6,899 (45%)     route_a
+L3     2026-12-25  lane      detailed route   +22.7       0           +15.0      18 edges, free tracks           106        6,974 (46%)     route_a
+L4     2026-12-25  lane      GDS              +23.9       0           +7.8       21 edges, free tracks           0          7,073 (46%)     route_a
+L5     2026-12-25  lane      GDS, sign-off    +26.1       0           +9.8       13 edges, free tracks           0          7,178 (47%)     signoff_a
+L6     2026-12-25  lane      GDS, sign-off    +33.0       0           +13.5      9 edges, free tracks            0          7,163 (47%)     signoff_a
+L7     2026-12-25  lane      GDS, sign-off    +24.7       0           +9.1       6 edges, free tracks            0          7,078 (46%)     signoff_a
+X1     2026-12-25  crossbar  global route     -115.5      --          +6.1       23 edges, free tracks           --         8,760 (57%)     clock_tree_a
+X2     2026-12-25  crossbar  detailed route   +10.1       0           +2.4       23 edges, free tracks           2,114      8,594 (56%)     route_a
+X3     2026-12-25  crossbar  GDS, sign-off    +12.6       0           +12.7      17 edges, free tracks           0          8,525 (55%)     signoff_a
+X4     2026-12-25  crossbar  GDS              -4.8        -15.2       +12.5      17 edges, free tracks           0          8,603 (56%)     clock_tree_a
+X5     2026-12-25  crossbar  GDS, sign-off    +8.7        0           +12.7      14 edges, free tracks           0          8,547 (55%)     signoff_a
+T1     2026-12-25  top       global route     --          --          --         stopped at pin access           --         82,103 (76%)    route_a
+T2     2026-12-25  top       global route     --          --          --         1,347 nets over 1,262 tracks    --         82,077 (76%)    route_a
+T3     2026-12-25  top       global route     -88.3       --          +15.0      901 edges, free tracks          --         82,897 (77%)    route_a
+T4     2026-12-25  top       global route     --          --          --         overflow, failed                --         82,080 (76%)    clock_tree_a
+T5     2026-12-25  top       detailed route   --          --          --         forced past overflow            264,980    83,043 (77%)    route_a
+T6     2026-12-25  top       GDS, sign-off    -47.9       -182.9      -6.4       901 edges, free tracks (T3)     89         82,897 (77%)    signoff_a
+=====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
+
+T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so
+its timing figures are sign-off's and its area is that of T3. WNS of the top at global route is
+that of the functional paths. The flow's own worst path there
+runs from ``scan_en`` into the ``host_clk`` clock gates (-287 to -341 ps), which the sign-off modes
+hold by case analysis (see the sign-off record).
