@@ -167,7 +167,28 @@ The top adds M7:
 * the map's M4 supply pins meet the M5 straps that cross it.
 
 Rows stop two rails short of the notch's south edge, since the vias of a rail on the die's edge
-are dropped. The static IR drop of these grids has not been analysed yet.
+are dropped.
+
+The 32x46 register files carry a quarter of the M4 supply stripes of the 128x64 ones, and the
+lane's first sign-off found its VSS drop at them (1.12% against the partition's 1%). Their M5
+straps are 1.2 um wide. The lane and the crossbar are now within 1%. The top drops 2.72% on VDD
+at ``u_lane0`` against its 2% share, so its M7 straps need a denser pitch.
+
+Changes for routing
+-------------------
+
+* Register files placed R0 stand 16 nm west of the 144 nm grid. On the grid, their column of
+  M4 pins lay on an M3 and an M5 track, and the router stacked every pin's via on those two
+  tracks (1,198 violations in the lane, 2,114 in the crossbar).
+* The lane's south row of macros stands 1.5 um off the edge, so that the reference pins under
+  it lie outside the macros' obstructions.
+* The partitions' abstracts cut their M3 to M6 blockages back to the die, so that the top
+  reaches the pins on their north and south edges.
+* At the top, the 12 um channel beside ``u_lane1`` at the notch's corner carries 1,347 nets
+  (lane results, the register bus and the host logic), and only M6 crosses the map east of it.
+  Global route closes with reduced adjustments on the upper layers, but detailed routing leaves
+  89 violations beside the map's north-west corner. A wider channel there, the crossbar's
+  control pins moved south, or the map lowered are the candidates for the next floorplan.
 
 Scan
 ----
