@@ -227,3 +227,25 @@ reset-check:
 	  > $(RESET_BUILD)/sim.log 2>&1 || { tail -20 $(RESET_BUILD)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(RESET_BUILD)/sim.log || { tail -20 $(RESET_BUILD)/sim.log; exit 1; }
 	@echo "reset-check: no control output unknown after reset"
+
+# TESTBENCH IN THE SIMULATOR
+# Every run of design.json's bench, in four states, beside the sign-off command's own runs.
+BENCH_BUILD ?= build/bench-sim
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(BENCH_BUILD)
+	@python3 -c "import json; d = json.load(open('design.json')); \
+	  print('\n'.join(d['files'] + ['$(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v'] + d['bench']['files']))" \
+	  > $(BENCH_BUILD)/files.f
+	@printf '%s\n' $(wildcard macros/*.sv) >> $(BENCH_BUILD)/files.f
+	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	  > $(BENCH_BUILD)/plusargs.txt
+	@failed=0; run=0; while read -r args; do \
+	  run=$$((run + 1)); \
+	  $(POPPY) sim -f $(BENCH_BUILD)/files.f --top tarifa_dsel_tb --seed $$run -nospecify $$args +period_ns=0.7407 \
+	    > $(BENCH_BUILD)/run$$run.log 2>&1 || failed=1; \
+	  last=$$(grep '^BENCH' $(BENCH_BUILD)/run$$run.log | tail -1); \
+	  echo "bench-sim: $$args: $${last:-no verdict}"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done < $(BENCH_BUILD)/plusargs.txt; exit $$failed
