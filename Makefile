@@ -20,7 +20,7 @@ LEVEL_LEFS = $(PLATFORM_LEFS) $(if $(filter tarifa_dsel,$(1)),$(foreach part,$(P
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: bench mutants reset-check
+ci-function: bench mutants reset-check bench-sim
 
 ci-layout: place early equivalence floorplan-check
 
