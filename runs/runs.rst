@@ -6,13 +6,18 @@ the slow corner and hold WNS is at the fast corner, from the flow's own report o
 reached (``6_final_timing.rpt`` after routing, ``5_1_grt.log`` at global route or where detailed
 routing did not close, ``4_1_cts.log`` after the tree). Where a run went through sign-off, the
 record gives sign-off's own figures as well. Overflow counts gcell edges over the adjusted capacity at global route. Area is
-the flow's design area with macros, and its utilization. Every run was made on ``ab68380`` with
-the layout scripts and settings of that day not yet committed; the record named in the last
-column tells what changed.
+the flow's design area with macros, and its utilization. P1 to P4 were made on the RTL of
+``e6f1f16`` to ``a5e15a4`` (ideal clocks, ``3_place_timing.rpt``). The later runs were made on
+``ab68380`` with the layout scripts and settings that ``6fc5e87`` then committed; the record
+named in the last column tells what changed.
 
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 run    date        level     stage reached    WNS (ps)    TNS (ps)    hold (ps)  overflow                        DRC        area (um2)      record
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
+P1     2026-12-25  lane      placement        +32.1       0           --         --                              --         6,476 (42%)     placement_a
+P2     2026-12-25  crossbar  placement        +53.5       0           --         --                              --         7,877 (51%)     placement_a
+P3     2026-12-25  top       placement        -26.8       -282.7      --         --                              --         81,614 (75%)    placement_a
+P4     2026-12-25  top       placement        +50.9       0           --         --                              --         81,614 (75%)    placement_a
 L1     2026-12-25  lane      tree             -425.2      -97,592     -646.6     --                              --         7,733 (51%)     clock_tree_a
 L2     2026-12-25  lane      detailed route   +21.8       0           +15.0      12 edges, free tracks           1,198      6,899 (45%)     route_a
 L3     2026-12-25  lane      detailed route   +22.7       0           +15.0      18 edges, free tracks           106        6,974 (46%)     route_a

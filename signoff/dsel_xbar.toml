@@ -3,6 +3,10 @@ name = "dsel_xbar"
 design = "designs/dsel_xbar.json"
 patience = 4
 
+# Revision B re-implements the crossbar with its east edge moved.
+[vars]
+rev = "A"
+
 [files]
 synth = "build/synth/dsel_xbar/synth.v"
 def = "build/flow/dsel_xbar/results/asap7/dsel_xbar/base/6_final.def"
