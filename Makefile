@@ -77,10 +77,23 @@ $(foreach level,$(LEVELS),picture-$(level)): picture-%:
 	PICTURE_LEFS="$(call LEVEL_LEFS,$*)" PICTURE_DEF=$(call RESULTS,$*)/3_place.def \
 	  PICTURE_PNG=runs/$*_placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
+# FULL LAYOUT
+# The partitions go to GDS and write their views, one corner a session, before the top is built
+# on them.
+.PHONY: layout $(foreach part,$(PARTITIONS),views-$(part))
+layout: $(foreach part,$(PARTITIONS),views-$(part))
+	$(MAKE) flow-tarifa_dsel
+
+$(foreach part,$(PARTITIONS),views-$(part)): views-%:
+	$(MAKE) flow-$*
+	@for corner in slow fast typical; do \
+	  $(MAKE) flow-$* FLOW_TARGET=run FLOW_ARGS="RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_CORNER=$$corner" || exit 1; \
+	done
+
 # SIGN-OFF
 # Each level in turn, then the project's own checks across the levels. A level's verdict does not
 # stop the others, and the target fails if any of them failed.
-signoff:
+signoff: layout
 	@failed=0; for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml || failed=1; \
 	done; \

@@ -2,12 +2,14 @@ export DESIGN_NAME = tarifa_dsel
 MACROS = fakeram7_2048x39
 
 # The partitions come in as their routed views: abstract, GDS and one timing view a corner.
+# A top placed before the partitions are routed (as in CI) has their placed abstracts and no
+# timing views, so paths into the partitions are untimed there.
 PARTITIONS = dsel_lane dsel_xbar
 PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
 BLOCK_VIEW_LEFS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block).lef)
-BLOCK_VIEW_SLOW_LIBS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib)
-BLOCK_VIEW_FAST_LIBS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_fast.lib)
-BLOCK_VIEW_TYPICAL_LIBS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_typical.lib)
+BLOCK_VIEW_SLOW_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib))
+BLOCK_VIEW_FAST_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_fast.lib))
+BLOCK_VIEW_TYPICAL_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_typical.lib))
 export BLOCK_VIEW_LATENCIES = $(foreach block,$(PARTITIONS),$(block) $(call PARTITION_RESULTS,$(block))/$(block)_slow.latency)
 export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/6_final.gds)
 
