@@ -112,7 +112,8 @@ First review
        delay lines' read data.
      - The delay-line check is the one exception: 240 ps derated clock to
        output, about 100 ps of compare and 35 ps of setup in 719 ps.
-     - Placed timing report of that path at the slow corner.
+     - Routed timing of that path at the slow corner (border check record):
+       +181.7 ps.
 
 Second review
 -------------
