@@ -48,8 +48,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` and the mutants at every level and the
-four-state reset check, places every level at full size, runs `signoff run --early` on each
+It runs `signoff run --only lock,design,bench` and the mutants at every level, the
+testbench again in the simulator in four states, and the four-state reset check, places every level at full size, runs `signoff run --early` on each
 placed database, proves each placed netlist equal to the RTL, and holds the placed levels to the
 floorplan and scan targets (`scripts/check_floorplan.tcl`). Other targets: `make place`,
 `make flow-LEVEL` (the layout flow to GDS), `make pictures`, and `make signoff`, which runs
