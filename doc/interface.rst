@@ -3,7 +3,7 @@ tarifa-dsel interface
 
 This note gives what is seen at the ports and the registers of ``tarifa_dsel``
 and of its two partitions. Behaviour behind them is in the specification
-(doc/specification.rst).
+("tarifa-dsel specification").
 
 Top ports
 ---------

@@ -13,7 +13,7 @@ channel.
 The block is built on ASAP7 as three hardened levels: ``dsel_lane`` (four
 copies, ``u_lane0`` to ``u_lane3`` from north to south), ``dsel_xbar``
 (``u_xbar``) and the top ``tarifa_dsel``. Ports and registers are given in
-the interface description (doc/interface.rst). This document fixes the
+the interface description ("tarifa-dsel interface"). This document fixes the
 behaviour, the arithmetic, the pipeline, the memories, the clocks and resets
 and the floorplan.
 
@@ -459,7 +459,7 @@ channel is counted once, in the west two-thirds), with the crossbar spanning
 the lower arm, ``0.6 H - 5`` tall, and its core sized for 52%. The lower arm
 must hold the map above the south channel, so ``H`` is at least 286 um. The
 solution from the first synthesis is recorded in the floorplan notes
-(doc/floorplan.rst).
+(section Outline equations).
 
 Layers and power
   Partitions route signals and supplies on M1 to M6 and expose supply pins on
