@@ -72,6 +72,15 @@ module dsel_top_map (
   logic [3:0]  read_entry_stored;
   logic [38:0] stored_word;
   logic        stored_clk;
+  logic [6:0]  stored_syndrome;
+  logic        read_checked;
+  logic        read_row0_checked;
+  logic        read_host_checked;
+  logic        read_last_checked;
+  logic [3:0]  read_entry_checked;
+  logic [6:0]  checked_syndrome;
+  logic [31:0] checked_data;
+  logic        checked_clk;
   logic [31:0] decoded_data;
   logic        decoded_corrected;
   logic        decoded_uncorrectable;
@@ -140,7 +149,10 @@ module dsel_top_map (
   dsel_top_secded u_secded (
     .encode_data          (host_data),
     .encode_check         (write_check),
-    .decode_word          (stored_word),
+    .syndrome_word        (stored_word),
+    .syndrome             (stored_syndrome),
+    .correct_syndrome     (checked_syndrome),
+    .correct_data         (checked_data),
     .decode_data          (decoded_data),
     .decode_corrected     (decoded_corrected),
     .decode_uncorrectable (decoded_uncorrectable)
@@ -192,11 +204,13 @@ module dsel_top_map (
       write_host_issued <= 1'b0;
       read_macro <= 1'b0;
       read_stored <= 1'b0;
+      read_checked <= 1'b0;
     end else begin
       read_issued <= issue_read;
       write_host_issued <= issue_host & host_write;
       read_macro <= read_issued;
       read_stored <= read_macro;
+      read_checked <= read_stored;
     end
   end
 
@@ -213,6 +227,10 @@ module dsel_top_map (
     read_host_stored <= read_host_macro;
     read_last_stored <= read_last_macro;
     read_entry_stored <= read_entry_macro;
+    read_row0_checked <= read_row0_stored;
+    read_host_checked <= read_host_stored;
+    read_last_checked <= read_last_stored;
+    read_entry_checked <= read_entry_stored;
   end
 
   // READ DATA REGISTER
@@ -227,6 +245,21 @@ module dsel_top_map (
     stored_word <= ram_read_data;
   end
 
+  // SYNDROME REGISTER
+  // The syndrome and the correction each take a cycle: in one, they missed the
+  // clock at the slow corner by 48 ps behind the gated read-data register.
+  dsel_clock_gate u_checked_gate (
+    .clk         (clk),
+    .enable      (read_stored),
+    .test_enable (scan_en),
+    .gated_clk   (checked_clk)
+  );
+
+  always_ff @(posedge checked_clk) begin
+    checked_syndrome <= stored_syndrome;
+    checked_data <= stored_word[31:0];
+  end
+
   // DECODED RESULT
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -234,22 +267,22 @@ module dsel_top_map (
       ecc_corrected <= 1'b0;
       ecc_uncorrectable <= 1'b0;
     end else begin
-      result_valid <= read_stored;
-      ecc_corrected <= read_stored & decoded_corrected;
-      ecc_uncorrectable <= read_stored & decoded_uncorrectable;
+      result_valid <= read_checked;
+      ecc_corrected <= read_checked & decoded_corrected;
+      ecc_uncorrectable <= read_checked & decoded_uncorrectable;
     end
   end
 
   always_ff @(posedge clk) begin
-    result_row0 <= read_row0_stored;
-    result_host <= read_host_stored;
-    result_last <= read_last_stored;
-    fill_entry <= read_entry_stored;
+    result_row0 <= read_row0_checked;
+    result_host <= read_host_checked;
+    result_last <= read_last_checked;
+    fill_entry <= read_entry_checked;
   end
 
   dsel_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (read_stored),
+    .enable      (read_checked),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

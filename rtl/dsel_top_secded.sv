@@ -1,8 +1,13 @@
-// SECDED check bits for map words and the decoder that corrects them.
+// SECDED check bits for map words and the decoder that corrects them. The
+// decoder is split in two, so that a register can stand between the syndrome
+// and the correction.
 module dsel_top_secded (
   input  logic [31:0] encode_data,
   output logic [6:0]  encode_check,
-  input  logic [38:0] decode_word,           // data in bits 31 to 0, check bits above
+  input  logic [38:0] syndrome_word,         // data in bits 31 to 0, check bits above
+  output logic [6:0]  syndrome,
+  input  logic [6:0]  correct_syndrome,      // the syndrome of correct_data's word
+  input  logic [31:0] correct_data,
   output logic [31:0] decode_data,           // as stored when uncorrectable
   output logic        decode_corrected,
   output logic        decode_uncorrectable
@@ -23,7 +28,6 @@ module dsel_top_secded (
   };
 
   logic [6:0]  stored_parity;
-  logic [6:0]  syndrome;
   logic [31:0] data_hit;
   logic        check_hit;
 
@@ -41,24 +45,24 @@ module dsel_top_secded (
   always_comb begin
     stored_parity = '0;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      if (decode_word[bit_index]) begin
+      if (syndrome_word[bit_index]) begin
         stored_parity = stored_parity ^ COLUMN[bit_index];
       end
     end
   end
 
-  assign syndrome = stored_parity ^ decode_word[38:32];
+  assign syndrome = stored_parity ^ syndrome_word[38:32];
 
   // CORRECTION
   always_comb begin
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      data_hit[bit_index] = (syndrome == COLUMN[bit_index]);
+      data_hit[bit_index] = (correct_syndrome == COLUMN[bit_index]);
     end
   end
 
-  assign check_hit = (syndrome != '0) & ((syndrome & (syndrome - 7'd1)) == '0);
-  assign decode_data = decode_word[31:0] ^ data_hit;
+  assign check_hit = (correct_syndrome != '0) & ((correct_syndrome & (correct_syndrome - 7'd1)) == '0);
+  assign decode_data = correct_data ^ data_hit;
   assign decode_corrected = (|data_hit) | check_hit;
-  assign decode_uncorrectable = (syndrome != '0) & ~decode_corrected;
+  assign decode_uncorrectable = (correct_syndrome != '0) & ~decode_corrected;
 
 endmodule
