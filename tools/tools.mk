@@ -124,6 +124,9 @@ flow_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_BUILD)/$(1)/synth.v) \
   ASAP7_USE_VT="$(SYNTH_VT)" DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
 
+# The top's nets into and over the partitions keep their drivers (noise.tcl).
+flow-tarifa_dsel: export LAYOUT_TOOL_TCL := $(abspath tools/noise.tcl)
+
 define flow_rules
 .PHONY: flow-$(1)
 flow-$(1): $(SYNTH_BUILD)/$(1)/synth.v
