@@ -1,3 +1,9 @@
+# TOOL SETTINGS
+# Settings of the layout tool that the database keeps from here on.
+if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
+  source $::env(LAYOUT_TOOL_TCL)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -26,7 +26,11 @@ foreach bus {res_valid res_line res_swath res_region res_d2d res_d2d_valid res_a
   lappend results {*}[port_bits $bus]
 }
 spread_pins $control east [expr {$die_y1 - 1.0}] [expr {$die_y1 - 16.0}] M4
-spread_pins $results east [expr {$die_y1 - 18.0}] [expr {$die_y0 + 1.0}] M4
+
+# The results keep to the edge's south 24 um, at two and a half tracks a pin. Spread over the
+# whole edge, lane 1's upper results joined lane 0's in the top's vertical channel past the
+# notch's corner, which overflowed there.
+spread_pins $results east [expr {$die_y0 + 25.0}] [expr {$die_y0 + 1.0}] M4
 
 # NORTH
 # The clock enters at the middle, so the lane's tree reaches both ends alike.

@@ -31,6 +31,16 @@ export MACRO_PLACE_HALO   = 1 1
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 
+# The vertical channel stays free of the top's own cells from 22 um below the notch's corner to
+# 23 um above it. Kept free from 130 to 215 um, the cells crowded the channels between the lanes
+# and overflowed them instead.
+export CHANNEL_BLOCKAGE ?= 150:195
+
+# TIMING REPAIR
+# The reference inputs missed hold by 6 ps at sign-off with the common margin of 15 ps, where the
+# mean clock arrival that their budgets count from moved between the tree and the routed layout.
+export HOLD_SLACK_MARGIN = 25
+
 # ROUTING
 # The 12 um channel beside the lanes carries the results of lanes 0 and 1, the register bus and
 # the host logic past the notch's corner, where global routing at the platform's quarter held
