@@ -15,14 +15,19 @@ LEVEL_LEFS = $(PLATFORM_LEFS) $(if $(filter tarifa_dsel,$(1)),$(foreach part,$(P
 .PHONY: ci bench mutants place early equivalence floorplan-check pictures signoff
 
 # CONTINUOUS INTEGRATION
-# The function checks and the layout run side by side, each on about half of the machine.
+# The function checks and the layout run side by side, each on about half of the machine. Each
+# branch takes its steps one at a time, so that the layout stays on its 8 threads.
 .PHONY: ci-function ci-layout
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: bench mutants reset-check bench-sim
+ci-function:
+	$(MAKE) -j1 bench coverage mutants reset-check bench-sim
 
-ci-layout: place early equivalence floorplan-check
+# Every level is routed to GDS, and the checks on the placed levels then read the databases that
+# layout left behind.
+ci-layout:
+	$(MAKE) -j1 layout route-check early equivalence floorplan-check PLACED_BY=layout
 
 # FUNCTION
 # The partitions are tested where they stand, by the top's testbench.
@@ -31,14 +36,27 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level.bench || exit 1; \
 	done
 
+FUNCTION_CORES ?= 6
+
 mutants: bench
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j 6 --out $(CI_OUT)/$$level.mutants || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j $(FUNCTION_CORES) --out $(CI_OUT)/$$level.mutants || exit 1; \
+	done
+
+.PHONY: coverage
+coverage:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage -j $(FUNCTION_CORES) --out $(CI_OUT)/$$level.coverage || exit 1; \
 	done
 
 # PLACEMENT
 # The partitions go first, and the top is placed on their abstracts.
 place: place-tarifa_dsel
+
+# The checks on the placed levels place them first, or use what PLACED_BY left. CI sets it to
+# layout, because placing after layout would write placement abstracts over the partitions'
+# routed views and so place the top again.
+PLACED_BY ?= place
 
 place-tarifa_dsel: abstract-dsel_lane abstract-dsel_xbar
 
@@ -52,23 +70,29 @@ $(foreach part,$(PARTITIONS),abstract-$(part)): abstract-%: place-%
 	$(MAKE) flow-$* FLOW_TARGET=run FLOW_ARGS=RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl
 
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
-early: place
+early: $(PLACED_BY)
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --early $$(pwd)/build/flow/$$level/results/asap7/$$level/base/3_place.def \
 	    --out $(CI_OUT)/$$level.early || exit 1; \
 	done
 
-# EQUIVALENCE OF THE PLACED NETLISTS
-equivalence: place
+# EQUIVALENCE OF THE LAST NETLIST OF EACH LEVEL
+equivalence: $(PLACED_BY)
 	@for level in $(LEVELS); do $(MAKE) equiv-$$level || exit 1; done
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-check-$(level) picture-$(level))
-$(foreach level,$(LEVELS),floorplan-check-$(level)): floorplan-check-%: place
+$(foreach level,$(LEVELS),floorplan-check-$(level)): floorplan-check-%: $(PLACED_BY)
 	CHECK_LEFS="$(call LEVEL_LEFS,$*)" CHECK_DEF=$(call RESULTS,$*)/3_place.def CHECK_PENDING=signoff/pending \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# ROUTER DRC AND FINAL SLACK
+# Reads the reports of the last layout run and builds nothing.
+.PHONY: route-check
+route-check:
+	python3 scripts/check_route.py $(LEVELS)
 
 # LAYOUT PICTURES
 pictures: $(foreach level,$(LEVELS),picture-$(level))
@@ -79,7 +103,7 @@ $(foreach level,$(LEVELS),picture-$(level)): picture-%:
 
 # FULL LAYOUT
 # The partitions go to GDS and write their views, one corner a session, before the top is built
-# on them.
+# on them. A view is written again only after a new layout, since the top follows its date.
 .PHONY: layout $(foreach part,$(PARTITIONS),views-$(part))
 layout: $(foreach part,$(PARTITIONS),views-$(part))
 	$(MAKE) flow-tarifa_dsel
@@ -87,6 +111,8 @@ layout: $(foreach part,$(PARTITIONS),views-$(part))
 $(foreach part,$(PARTITIONS),views-$(part)): views-%:
 	$(MAKE) flow-$*
 	@for corner in slow fast typical; do \
+	  view=$(call RESULTS,$*)/$*_$$corner.lib; \
+	  if [ -f $$view ] && [ $$view -nt $(call RESULTS,$*)/6_final.odb ]; then continue; fi; \
 	  $(MAKE) flow-$* FLOW_TARGET=run FLOW_ARGS="RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_CORNER=$$corner" || exit 1; \
 	done
 
