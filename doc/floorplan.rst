@@ -129,7 +129,8 @@ level       edge                  pins
 lane        west (M4)             scan and test at the north end, pixel markers and region,
                                   then ``pix_data`` over the rest of the edge
 lane        south (M3)            ``ref_*`` and ``ref_credit`` over the west half
-lane        east (M4)             reset and register bus at the north end, results below
+lane        east (M4)             reset and register bus at the north end, results on the
+                                  south 24 um at 2.5 tracks a pin
 lane        north (M3)            ``clk`` at the middle
 crossbar    west (M4)             clock, reset, register bus and scan at the north end, then
                                   the four lanes' results, lane 0 at the north
@@ -160,8 +161,8 @@ Partitions route supplies on M1 to M6 and expose them on M6:
 The top adds M7:
 
 * rails, M5 and M6 straps as in the partitions, in the channels and over the map;
-* M7 straps of 0.544 um at a 10.8 um pitch over everything but the notch, which are the top's
-  supply pins;
+* M7 straps of 0.544 um at a 5.4 um pitch over everything but the notch, which are the top's
+  supply pins, with a VDD strap over the middle of the lanes;
 * M6 to M7 vias at an 80 nm cut pitch, over the partitions' M6 pins and on the top's own
   straps, because the default via arrays break the V6 spacing rule;
 * the map's M4 supply pins meet the M5 straps that cross it.
@@ -171,8 +172,14 @@ are dropped.
 
 The 32x46 register files carry a quarter of the M4 supply stripes of the 128x64 ones, and the
 lane's first sign-off found its VSS drop at them (1.12% against the partition's 1%). Their M5
-straps are 1.2 um wide. The lane and the crossbar are now within 1%. The top drops 2.72% on VDD
-at ``u_lane0`` against its 2% share, so its M7 straps need a denser pitch.
+straps are 1.2 um wide. The lane and the crossbar are now within 1%.
+
+At the top, sign-off takes each partition's current at single points of its supply pins, one of
+them at the middle of every M6 pin strap. With M7 straps at a 10.8 um pitch the nearest VDD via
+stood 1.5 um along each lane strap from that point, and the 8 mA a strap carried there dropped
+19 mV (2.72% against the top's 2% share), while VSS, fed at a via, dropped 4 mV. The M7 pitch is
+now 5.4 um, so that every point of a partition's pins lies within 2.7 um of a via of each net,
+and a VDD strap stands over the lanes' middle.
 
 Changes for routing
 -------------------
@@ -184,11 +191,18 @@ Changes for routing
   it lie outside the macros' obstructions.
 * The partitions' abstracts cut their M3 to M6 blockages back to the die, so that the top
   reaches the pins on their north and south edges.
-* At the top, the 12 um channel beside ``u_lane1`` at the notch's corner carries 1,347 nets
-  (lane results, the register bus and the host logic), and only M6 crosses the map east of it.
-  Global route closes with reduced adjustments on the upper layers, but detailed routing leaves
-  89 violations beside the map's north-west corner. A wider channel there, the crossbar's
-  control pins moved south, or the map lowered are the candidates for the next floorplan.
+* At the top, global route overflowed in the 12 um channel beside ``u_lane1``: 1,593 nets had
+  to cross the edge of the stretch from 146 to 210 um on 1,431 tracks. Lane 0's results and
+  the upper half of lane 1's came down past the notch's corner, between the map control and
+  the row buffers, and only M6 crosses the map east of it. The lanes now put their results on
+  the south 24 um of their east edge, so that lane 1's leave below the corner, and a soft
+  blockage keeps the global placer out of the channel from 150 to 195 um. A blockage from 130
+  to 215 um pushed the cells into the channels between the lanes, which then overflowed by
+  1,602 tracks.
+* The layout tool buffers every net into or over a hardened block against crosstalk from its
+  neighbours, which no limit asks for. At the top that added 7,600 buffers at global route, in
+  channels already short of tracks. The top runs without it, and its global route then ends
+  with 3 tracks of overflow and detailed routing with no violation.
 
 Scan
 ----
