@@ -17,6 +17,9 @@ the interface description ("tarifa-dsel interface"). This document fixes the
 behaviour, the arithmetic, the pipeline, the memories, the clocks and resets
 and the floorplan.
 
+The RTL of revision A is frozen at commit ``3907fdb``. Later changes to it are
+for revision B, or mend a fault that a test shows.
+
 Sizes
 -----
 

@@ -124,5 +124,5 @@ reason = "the host reset enters two-flop synchronizers in host_clk and clk"
 [[crossing]]
 scheme = "static"
 from = ["u_xbar.cb_rdata"]
-to = ["u_bus.read_data"]
+to = ["u_xbar_bus.read_data"]
 reason = "bits 31 to 5 of the crossbar's read data are constant 0, so its timing view gives them no clock"
