@@ -93,6 +93,32 @@ proc strap_x {pin_x pin_y} {
   return $best
 }
 
+# The SRAMs of a branch share one buffer beside the branch's driver. Their own buffers' wires,
+# hung on the branch itself, slowed its edge to 69 ps, and the leaf at the far end of its longest
+# wire then clocked the lane's reference pointers 73 ps after the mean.
+set ::sram_branches [dict create]
+proc sram_branch {net vt} {
+  set name [$net getName]
+  if {[dict exists $::sram_branches $name]} {
+    return [dict get $::sram_branches $name]
+  }
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt] ${name}_srambuf]
+  set branch [odb::dbNet_create $block ${name}_sram]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      $buffer setLocation $x $y
+    }
+  }
+  $buffer setPlacementStatus PLACED
+  dict set ::sram_branches $name $branch
+  return $branch
+}
+
 set srams [dict create]
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name pin_name net_name
@@ -125,7 +151,7 @@ dict for {inst_name pins} $srams {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt] $name]
   set clock_net [odb::dbNet_create $block ${name}_net]
   $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect [sram_branch $best $vt]
   [$buffer findITerm Y] connect $clock_net
   foreach pin $pins {
     [$inst findITerm [lindex $pin 0]] connect $clock_net
