@@ -93,9 +93,10 @@ proc strap_x {pin_x pin_y} {
   return $best
 }
 
-# The SRAMs of a branch share one buffer beside the branch's driver. Their own buffers' wires,
-# hung on the branch itself, slowed its edge to 69 ps, and the leaf at the far end of its longest
-# wire then clocked the lane's reference pointers 73 ps after the mean.
+# The SRAMs of a branch share one buffer beside the branch's driver, fed from the same net as that
+# driver, so that they keep their depth in the tree. Their own buffers' wires, hung on the branch
+# itself, slowed its edge to 69 ps, and the leaf at the far end of its longest wire then clocked
+# the lane's reference pointers 73 ps after the mean.
 set ::sram_branches [dict create]
 proc sram_branch {net vt} {
   set name [$net getName]
@@ -106,14 +107,19 @@ proc sram_branch {net vt} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt] ${name}_srambuf]
   set branch [odb::dbNet_create $block ${name}_sram]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
+  set feed $net
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [$iterm getAvgXY] found x y
       $buffer setLocation $x $y
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set feed [$input getNet]
+      }
     }
   }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $branch
   $buffer setPlacementStatus PLACED
   dict set ::sram_branches $name $branch
   return $branch
