@@ -41,6 +41,9 @@ export CHANNEL_BLOCKAGE ?= 150:195
 # mean clock arrival that their budgets count from moved between the tree and the routed layout.
 export HOLD_SLACK_MARGIN = 25
 
+# Sign-off read the reference inputs' paths 6 ps slower than the flow's extraction did.
+export ROUTED_SETUP_MARGIN = 10
+
 # ROUTING
 # The 12 um channel beside the lanes carries the results of lanes 0 and 1, the register bus and
 # the host logic past the notch's corner, where global routing at the platform's quarter held
