@@ -9,9 +9,11 @@ record gives sign-off's own figures as well. Overflow counts gcell edges over th
 the flow's design area with macros, and its utilization. P1 to P4 were made on the RTL of
 ``e6f1f16`` to ``a5e15a4`` (ideal clocks, ``3_place_timing.rpt``). The later runs were made on
 ``ab68380`` with the layout scripts and settings that ``6fc5e87`` then committed; the record
-named in the last column tells what changed. L8 to L12, X6, X7 and T7 to T14 were made on the
-RTL of ``3907fdb``; their scripts are those of ``7c166c6`` but for the changes that their
-record names. T11 to T14 have the crosstalk buffering off. X7 repeats X5 exactly.
+named in the last column tells what changed. L8 to L14, X6 to X9 and T7 to T17 were made on
+the RTL of ``3907fdb``; their scripts are those of ``7c166c6`` but for the changes that their
+record names. T11 to T17 have the crosstalk buffering off. X7 repeats X5 exactly. L14, X9 and
+T17 are the layouts of ``aa76c16``, whose final reports time the func mode alone (scan_en and
+test_mode held at 0); the earlier rows' WNS of the top lies on scan_en.
 
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 run    date        level     stage reached    WNS (ps)    TNS (ps)    hold (ps)  overflow                        DRC        area (um2)      record
@@ -37,8 +39,12 @@ L9     2026-12-25  lane      GDS              -14.8       -24.6       -37.5     
 L10    2026-12-25  lane      GDS              +19.9       0           +8.4       --                              0          --              top_rebuild_a
 L11    2026-12-25  lane      GDS              +20.1       0           +8.5       --                              0          --              top_rebuild_a
 L12    2026-12-25  lane      GDS, sign-off    +17.1       0           +12.0      74 tracks, free tracks          0          7,271 (48%)     top_rebuild_a
+L13    2026-12-25  lane      GDS, sign-off    +20.1       0           +12.8      --                              0          7,318 (48%)     top_rebuild_a
+L14    2026-12-25  lane      GDS, sign-off    +24.1       0           +10.5      66 tracks, free tracks          0          7,194 (47%)     top_rebuild_a
 X6     2026-12-25  crossbar  GDS              +18.6       0           +11.9      --                              0          --              top_rebuild_a
 X7     2026-12-25  crossbar  GDS, sign-off    +8.7        0           +12.7      34 tracks, free tracks          0          8,547 (55%)     top_rebuild_a
+X8     2026-12-25  crossbar  GDS              +17.3       0           +11.1      --                              0          --              top_rebuild_a
+X9     2026-12-25  crossbar  GDS, sign-off    +12.2       0           +13.1      52 tracks, free tracks          0          8,497 (55%)     top_rebuild_a
 T1     2026-12-25  top       global route     --          --          --         stopped at pin access           --         82,103 (76%)    route_a
 T2     2026-12-25  top       global route     --          --          --         1,347 nets over 1,262 tracks    --         82,077 (76%)    route_a
 T3     2026-12-25  top       global route     -88.3       --          +15.0      901 edges, free tracks          --         82,897 (77%)    route_a
@@ -53,6 +59,9 @@ T11    2026-12-25  top       GDS              -205.2      -7,927.7    +13.5     
 T12    2026-12-25  top       GDS              -200.2      -7,709.7    -7.9       --                              0          82,426 (76%)    top_rebuild_a
 T13    2026-12-25  top       GDS, sign-off    -175.2      -6,732.1    +11.0      9 tracks, free tracks           0          82,327 (76%)    top_rebuild_a
 T14    2026-12-25  top       GDS              -167.5      -6,400.3    +9.2       --                              0          82,225 (76%)    top_rebuild_a
+T15    2026-12-25  top       GDS              -225.5      -8,686.7    +9.5       --                              0          --              top_rebuild_a
+T16    2026-12-25  top       GDS, sign-off    -153.8      -5,493.2    +12.4      7 tracks, free tracks           0          82,297 (76%)    top_rebuild_a
+T17    2026-12-25  top       GDS, sign-off    +0.6        0           +12.5      7 tracks, free tracks           0          82,297 (76%)    top_rebuild_a
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
 T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so

@@ -1,44 +1,44 @@
 name,figure,value
 dsel_lane,bench_gpixel_per_s,43.202
 dsel_lane,bench_latency_cycles,144
-dsel_lane,cell_area_um2,4698.73
+dsel_lane,cell_area_um2,4814.45
 dsel_lane,core_area_um2,15277.8
 dsel_lane,die_area_um2,15277.8
 dsel_lane,excepted_endpoints,0
 dsel_lane,exceptions,2
-dsel_lane,hold_slack_ns,0.007771
+dsel_lane,hold_slack_ns,0.006565
 dsel_lane,period_ns,0.7407
-dsel_lane,power_mw,107.877
-dsel_lane,setup_slack_ns,0.024131
+dsel_lane,power_mw,108.014
+dsel_lane,setup_slack_ns,0.028678
 dsel_lane,synth_cells,24815
 dsel_lane,timed_endpoints,23454
-dsel_lane,wire_length_um,198557
+dsel_lane,wire_length_um,207806
 dsel_xbar,bench_gpixel_per_s,43.202
 dsel_xbar,bench_latency_cycles,144
-dsel_xbar,cell_area_um2,5039.85
+dsel_xbar,cell_area_um2,4989.09
 dsel_xbar,core_area_um2,15418.9
 dsel_xbar,die_area_um2,15418.9
 dsel_xbar,excepted_endpoints,0
 dsel_xbar,exceptions,2
-dsel_xbar,hold_slack_ns,0.012798
+dsel_xbar,hold_slack_ns,0.012939
 dsel_xbar,period_ns,0.7407
-dsel_xbar,power_mw,115.707
-dsel_xbar,setup_slack_ns,0.014504
+dsel_xbar,power_mw,115.731
+dsel_xbar,setup_slack_ns,0.014846
 dsel_xbar,synth_cells,20010
 dsel_xbar,timed_endpoints,32196
-dsel_xbar,wire_length_um,299867
+dsel_xbar,wire_length_um,299595
 tarifa_dsel,bench_gpixel_per_s,43.202
 tarifa_dsel,bench_latency_cycles,144
-tarifa_dsel,cell_area_um2,2775.48
+tarifa_dsel,cell_area_um2,2174.67
 tarifa_dsel,core_area_um2,108122
 tarifa_dsel,die_area_um2,108167
 tarifa_dsel,excepted_endpoints,350
 tarifa_dsel,exceptions,9
-tarifa_dsel,hold_slack_ns,-0.006407
+tarifa_dsel,hold_slack_ns,0.014694
 tarifa_dsel,max_delays_ns,29.4814
 tarifa_dsel,period_ns,0.7407
-tarifa_dsel,power_mw,564.629
-tarifa_dsel,setup_slack_ns,-0.047936
-tarifa_dsel,synth_cells,6477
-tarifa_dsel,timed_endpoints,15476
-tarifa_dsel,wire_length_um,328213
+tarifa_dsel,power_mw,563.548
+tarifa_dsel,setup_slack_ns,0.006484
+tarifa_dsel,synth_cells,6517
+tarifa_dsel,timed_endpoints,15966
+tarifa_dsel,wire_length_um,298017
