@@ -64,6 +64,9 @@ targets (`scripts/check_floorplan.tcl`). Other targets: `make layout`, `make flo
 the sign-off command on each level and then the project's own checks across the levels (scan
 shift simulation, flat timing, SLVT share and cell count, summed IR drop).
 
+On a clean clone of `b6b3759` with an empty HOME, `.ci/run` took 20 minutes on this machine and
+exited 0.
+
 Tools needed: the sign-off command `signoff`, the ORFS flow in `$FLOW_HOME` with the ASAP7
 platform, OpenROAD, Yosys, Verilator and KLayout. Synthesis, place and route, simulation and
 the equivalence proof run on the team's own tools; `tools/README.rst` names them, with their
