@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 116000
+cells = 50000
 
 [limits]
 ir_drop_pct = 1.0
@@ -24,3 +24,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+[[goal]]
+figure = "die_area_um2"
+max = 10800
