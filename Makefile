@@ -167,3 +167,5 @@ placed-views:
 	    openroad -exit -no_init -no_splash scripts/placed_views.tcl > $(PLACED_VIEWS)/$$level.log 2>&1 \
 	    || { tail -5 $(PLACED_VIEWS)/$$level.log; exit 1; }; \
 	done
+
+include handoff.mk

@@ -91,3 +91,80 @@ Clock slew
 No level's constraints set ``set_max_transition -clock_path``, so no clock-slew script runs.
 If such a limit is added, the slew at every pin of the clock tree must be measured at each
 corner and mode on the final layout.
+
+Hand-off views and pin comparison
+---------------------------------
+
+``make handoff-a`` and ``make handoff-b`` gather every level of revision A or B into
+``build/handoff/REVISION/LEVEL``, and ``make handoff`` does both. They read the layout results and
+build no layout. Revision B takes the crossbar and the top from the flow variant ``revision_b`` and
+the lane from revision A, and its sessions run with ``REVISION=b``, so that the top's configuration
+loads the crossbar's revision B views. A level without ``6_final.odb`` stops the target, and so
+does a result that is older than that database.
+
+==========================  ==================================================================
+file                        contents
+==========================  ==================================================================
+``LEVEL.gds``               merged GDS (the flow's ``6_final.gds``)
+``LEVEL.lef``               abstract
+``LEVEL_CORNER.lib``        timing view at the slow, typical and fast corner
+``LEVEL_CORNER.latency``    mean clock arrival at the level's registers in ps, one line a clock
+``LEVEL.v``                 final netlist without supply pins (``6_final.v``)
+``LEVEL_CORNER.spef``       parasitics under each corner's name
+``LEVEL_func.sdc``          constraints of the ``func`` mode
+``LEVEL_shift.sdc``         constraints of the ``shift`` mode
+==========================  ==================================================================
+
+The partitions' abstracts and timing views are the ones the top was built on, copied from their
+results. The top has none in the flow, so ``flow/handoff_views.tcl`` writes them, one corner a
+session through the flow's run target, with the partitions' views of that corner loaded as in the
+top's own layout. On a rectangle the script gives the same abstract and timing view as the
+partitions' view script. The top's abstract blocks the occupied layers over the L alone, so the
+notch stays free, and above the rails the blockages stop at the die's edge. Timing views are
+written without drivers on the inputs. The top's constraints set the drivers in every case, so
+the script reads a copy of them without those lines. A view is written again only after a new
+layout.
+
+The mode constraints are the level's SDC read as sign-off reads each mode, with ``scan_en`` and
+``test_mode`` held at 0 in ``func`` and at 1 in ``shift``, and written out flat, so that they need
+none of the project's scripts. They come from a session at the slow corner, and their port budgets
+name that corner's register nearest the mean clock arrival as the reference pin.
+
+``MANIFEST.txt`` lists every file of the revision with its size and SHA-256, and the results each
+level came from. It also states two limits:
+
+* The kit's extraction rules hold one RC corner, so a level's three SPEF files are one extraction.
+  The target fails if the rules ever hold more.
+* The register files and the map have a typical Liberty only. Every level holds one, or a
+  partition that does, so its timing views and all timing on its SPEF are estimates. An
+  ``ESTIMATE`` line names each such level and its macros.
+
+``HANDOFF_DIR`` (default ``build/handoff``) moves the folders, and ``HANDOFF_CORES`` (default 4)
+gives each session its threads.
+
+Pin comparison
+~~~~~~~~~~~~~~
+
+``make pin-compare`` checks the top's pins in revision B against revision A with
+``scripts/compare_pins.py``, from the two abstracts, and writes those abstracts first where they
+are missing. The strip is the distance between the two dies' east edges. If ``STRIP`` (um) is
+given, the strip must equal it. Coordinates are compared in database units (1 nm).
+
+* Every pin except the results and the supplies keeps its name, direction, use, layers and every
+  shape, and none lies on the east edge.
+* The result pins (``res_data``, ``res_valid``, ``res_line`` and ``res_swath``) lie on the east edge
+  in both revisions, in the same order from the south and on the same layer, and each of their
+  shapes lies exactly one strip further west.
+* Supply shapes west of revision B's east edge are unchanged. A shape that reaches past that edge
+  may move west with it, be cut back to it or go with the strip, and revision B has no other.
+* The die height stays, and revision B is not wider.
+
+The report gives the die sizes, the strip, the pins compared, moved and equal, the supply shapes,
+and each mismatch (the first 100 are listed). The script exits 1 on a mismatch and on an abstract
+that it cannot read: a missing file, no ``SIZE`` and so no east edge, a pin without a port shape,
+or a statement that it does not know.
+
+``make pin-compare-bad`` moves the west pin ``pix_data[0]`` one M4 track (0.048 um) north in a
+copy of revision A's abstract. It passes only if the comparison exits 1 and names that pin.
+
+Not checked: blockages, antenna data, and whether the abstracts match the GDS.
