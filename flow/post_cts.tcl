@@ -226,6 +226,82 @@ if {[info exists ::env(BLOCK_VIEW_LATENCIES)]} {
     }
   }
 }
+# INPUT REGISTERS
+# The input budgets count from the mean arrival, but the tree builder clocked the reference
+# registers along the south edge 78 ps before it, which flat timing missed by 0.4 ps. The
+# registers that INPUT_REGISTER_PORTS reach move off their leaf onto a buffer chain of their own,
+# one chain a leaf, until their mean arrival meets the mean of all registers at the slow corner.
+proc pins_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne ""} {
+  set target [mean_clock_arrival clk slow]
+  set by_leaf [dict create]
+  foreach endpoint [get_fanout -from [get_ports $::env(INPUT_REGISTER_PORTS)] -endpoints_only -flat] {
+    set inst [$block findInst [get_full_name [$endpoint instance]]]
+    if {$inst eq "NULL" || ![string match {*DFF*} [[$inst getMaster] getName]] && \
+        ![string match {SDF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict lappend by_leaf [[$iterm getNet] getName] $iterm
+    }
+  }
+  set moved 0
+  set found 0
+  dict for {leaf_name iterms} $by_leaf {
+    set iterms [lsort -unique $iterms]
+    incr found [llength $iterms]
+    set pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set before [pins_mean_arrival $pins]
+    if {$target - $before < 10.0} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set feed [$block findNet $leaf_name]
+    set arrival $before
+    set step 20.0
+    set count 0
+    while {$target - $arrival > $step / 2 && $count < 8} {
+      set name [string map {. _ [ _ ] _ \\ {}} $leaf_name]_input_delay$count
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+      set delayed [odb::dbNet_create $block ${name}_net]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $delayed
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $delayed
+      estimate_parasitics -placement
+      set next [pins_mean_arrival $pins]
+      set step [expr {max(5.0, $next - $arrival)}]
+      set arrival $next
+      incr count
+    }
+    incr moved [llength $iterms]
+    utl::info FLW 936 "$leaf_name: [llength $iterms] input registers behind $count buffers, clock at [format %.1f $before] now [format %.1f $arrival], target [format %.1f $target]"
+  }
+  utl::info FLW 937 "$moved of $found input registers moved onto delay buffers, towards the mean arrival of [format %.1f $target]"
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -106,16 +106,33 @@ for {set i 0} {$i < [llength $points]} {incr i} {
 }
 set die_area [expr {abs($die_area) / 2.0}]
 
+# The notch takes a third of the width and 40% of the height, on the placement grid of 0.144 um in
+# x and 0.048 um in y. Revision B's strip narrows the lower arm alone, so its third is that of the
+# width before the strip (CHECK_STRIP).
 set notch {}
 if {$design eq "tarifa_dsel"} {
-  set notch_x [expr {$die_x0 + 2.0 * ($die_x1 - $die_x0) / 3.0}]
-  set notch_y [expr {$die_y0 + 0.6 * ($die_y1 - $die_y0)}]
-  set notch [list $notch_x $notch_y $die_x1 $die_y1]
-  set l_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) - ($die_x1 - $notch_x) * ($die_y1 - $notch_y)}]
-  if {[llength $points] == 6 && abs($die_area - $l_area) < 1.0} {
-    pass "outline is an L of [format %.1f $die_area] um2, notch from ([format %.2f $notch_x], [format %.2f $notch_y])"
+  set strip [expr {[info exists ::env(CHECK_STRIP)] ? $::env(CHECK_STRIP) : 0.0}]
+  set aim_x [expr {$die_x0 + 2.0 * ($die_x1 + $strip - $die_x0) / 3.0}]
+  set aim_y [expr {$die_y0 + 0.6 * ($die_y1 - $die_y0)}]
+  set inner {}
+  foreach point $points {
+    lassign $point x y
+    if {abs($x - $die_x0) > 0.001 && abs($x - $die_x1) > 0.001 && abs($y - $die_y0) > 0.001 && abs($y - $die_y1) > 0.001} {
+      lappend inner $point
+    }
+  }
+  if {[llength $points] != 6 || [llength $inner] != 1} {
+    fail outline "outline is not an L: [llength $points] corners, [llength $inner] inner"
+    set notch [list $aim_x $aim_y $die_x1 $die_y1]
   } else {
-    fail outline "outline is not the L: [llength $points] corners, [format %.1f $die_area] um2 against [format %.1f $l_area]"
+    lassign [lindex $inner 0] notch_x notch_y
+    set notch [list $notch_x $notch_y $die_x1 $die_y1]
+    set figure "L of [format %.1f $die_area] um2, notch from ([format %.3f $notch_x], [format %.3f $notch_y]) against ([format %.3f $aim_x], [format %.3f $aim_y])"
+    if {abs($notch_x - $aim_x) <= 0.144 && abs($notch_y - $aim_y) <= 0.048} {
+      pass "outline is an $figure"
+    } else {
+      fail outline "outline's notch is off: $figure"
+    }
   }
 }
 
@@ -144,6 +161,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $die_area}]
 set aim [dict get $target utilization]
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+  set aim $::env(CHECK_UTILIZATION)
+}
 set figure "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $die_area] um2)"
 if {$aim eq ""} {
   pass "$figure, no target"
@@ -397,7 +417,8 @@ foreach inst $macros {
     }
     continue
   }
-  if {$orient ni {R0 MY}} {
+  set upright [expr {$master eq "fakeram7_2048x39" ? {R0 MX} : {R0 MY}}]
+  if {$orient ni $upright} {
     lappend orientation_faults "$name is $orient, not upright"
     continue
   }
@@ -406,36 +427,51 @@ foreach inst $macros {
   }
   switch $design {
     dsel_lane {
-      # The south row stands 1.5 um off the edge, so that the reference pins below it stay free.
-      set south_gap [microns [expr {[$box yMin] - [$die_box yMin]}]]
-      set north_gap [microns [expr {[$die_box yMax] - [$box yMax]}]]
-      if {min(abs($south_gap), abs($north_gap)) > 2.0} {
-        lappend orientation_faults "$name is not on a long edge of the lane"
+      # One row along the north edge, where two short files may stack, and the strip above the
+      # south edge free for the reference pins.
+      set column_top [$box yMax]
+      foreach other $macros {
+        set o [$other getBBox]
+        if {[$o xMin] == [$box xMin] && [$o yMin] >= [$box yMax] && [$o yMax] > $column_top} {
+          set column_top [$o yMax]
+        }
       }
-    }
-    dsel_xbar {
-      set centre [expr {([$die_box xMin] + [$die_box xMax]) / 2}]
-      set west_half [expr {[$box xMax] < $centre}]
-      if {($west_half && $orient ne "MY") || (!$west_half && $orient ne "R0")} {
-        lappend orientation_faults "$name does not face the steering logic"
+      set north_gap [microns [expr {[$die_box yMax] - $column_top}]]
+      set south_gap [microns [expr {[$box yMin] - [$die_box yMin]}]]
+      if {$north_gap > 0.5} {
+        lappend orientation_faults "$name is not in the row along the north edge"
+      } elseif {$south_gap < 1.5} {
+        lappend orientation_faults "$name covers the reference pins' strip along the south edge"
       }
     }
     tarifa_dsel {
-      if {$orient ne "R0" || abs([microns [$box xMin]] - [lindex $notch 0]) > 0.2 || \
-          abs([microns [$box yMax]] - [lindex $notch 1]) > 0.2} {
-        lappend orientation_faults "$name is not upright under the notch's south-west corner"
+      if {abs([microns [$box xMax]] - [lindex $notch 0]) > 0.2 || \
+          [microns [expr {[$box yMin] - [$die_box yMin]}]] > $channel_limit || \
+          [microns [$box yMax]] < [lindex $notch 1]} {
+        lappend orientation_faults "$name does not stand beside the lanes with its east edge on the notch's west edge"
       }
     }
   }
 }
 if {$design eq "dsel_xbar"} {
+  # Four columns of three, paired face to face: the western column of each pair turns its pins
+  # east.
   set columns [dict create]
   foreach inst $macros {
     dict lappend columns [[$inst getBBox] xMin] $inst
   }
   set sizes {}
-  foreach {x column} $columns {
+  set index 0
+  foreach x [lsort -integer [dict keys $columns]] {
+    set column [dict get $columns $x]
     lappend sizes [llength $column]
+    set expected [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    foreach inst $column {
+      if {[$inst getOrient] ne $expected} {
+        lappend orientation_faults "[$inst getName] is [$inst getOrient], its pair's side wants $expected"
+      }
+    }
+    incr index
   }
   if {[llength $macros] != 12 || $sizes ne {3 3 3 3}} {
     lappend orientation_faults "the retiming buffers are not four columns of three: $sizes"

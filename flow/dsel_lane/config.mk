@@ -4,8 +4,10 @@ MACROS = fakeregfile_128x64 fakeregfile_32x46
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # OUTLINE
-export DIE_AREA  = 0 0 233.82 65.34
-export CORE_AREA = 0 0 233.82 65.34
+# One row of macros along the north edge. The die's height and the map beside the lanes' east
+# ends set the length, and the height follows from 63% utilization at the placed area.
+export DIE_AREA  = 0 0 285.282 36.72
+export CORE_AREA = 0 0 285.282 36.72
 
 # FLOORPLAN
 export PDN_TCL         = $(FLOW_DIR)/partition_pdn.tcl
@@ -22,4 +24,6 @@ export CTS_ARGS = -repair_clock_nets -max_skew 20 -max_sink_slew 60 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 
 # ROUTING
-export MAX_ROUTING_LAYER = M6
+# Less is held back on the upper layers, since M6 alone crosses the tall files.
+export MAX_ROUTING_LAYER   = M6
+export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0.1

@@ -3,10 +3,10 @@ source [file join [file dirname [info script]] .. floorplan_util.tcl]
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 
 # RETIMING COLUMNS
-# One column of three buffers a lane, lane 0 at the west. The two western columns turn their pins
-# east and the two eastern ones west, so every column faces the steering logic in the middle, and
-# each has a channel on its pin side for its own choice logic.
-set channel 10.0
+# One column of three buffers a lane, lane 0 at the west. The columns pair off face to face, the
+# western one of each pair with its pins east, around a channel for their own choice logic. The
+# steering logic takes the middle between the pairs.
+set channel 12.0
 set margin 8.0
 set gap 0.96
 set width [macro_width [lindex [macros_of fakeregfile_128x64 *g_retime*0*u_array* 1] 0]]
@@ -16,7 +16,7 @@ set column_x [list \
   [expr {$die_x0 + $margin + $width + $channel}] \
   [expr {$die_x1 - $margin - 2 * $width - $channel}] \
   [expr {$die_x1 - $margin - $width}]]
-set column_orient {MY MY R0 R0}
+set column_orient {MY R0 MY R0}
 set column_y [expr {($die_y0 + $die_y1 - 3 * $height - 2 * $gap) / 2}]
 
 for {set lane 0} {$lane < 4} {incr lane} {

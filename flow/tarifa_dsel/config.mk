@@ -5,7 +5,8 @@ MACROS = fakeram7_2048x39
 # A top placed before the partitions are routed (as in CI) has their placed abstracts and no
 # timing views, so paths into the partitions are untimed there.
 PARTITIONS = dsel_lane dsel_xbar
-PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
+PARTITION_VARIANT = $(if $(and $(filter b,$(REVISION)),$(filter dsel_xbar,$(1))),revision_b,base)
+PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/$(call PARTITION_VARIANT,$(1))
 BLOCK_VIEW_LEFS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block).lef)
 BLOCK_VIEW_SLOW_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib))
 BLOCK_VIEW_FAST_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_fast.lib))
@@ -17,10 +18,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # OUTLINE
 # The host interface takes the north-east third of the width and 40% of the height.
-export DIE_AREA  = 0 0 377.784 0 377.784 171.792 251.856 171.792 251.856 286.32 0 286.32
+export DIE_AREA  = 0 0 479.808 0 479.808 108.0 319.824 108.0 319.824 180.0 0 180.0
 # Rows stop two rails short of the notch's south edge, where a rail's vias to the straps would
 # stand on the die's edge and be dropped.
-export CORE_AREA = 0 0 377.784 0 377.784 171.252 251.856 171.252 251.856 286.32 0 286.32
+export CORE_AREA = 0 0 479.808 0 479.808 107.46 319.824 107.46 319.824 180.0 0 180.0
+
+# REVISION B
+# The lower arm's east edge moves west by the defect-record writer's strip of 13.5 um, and the
+# crossbar's revision B layout takes the lower arm. The lanes are revision A's.
+ifeq ($(REVISION),b)
+export FLOW_VARIANT = revision_b
+export DIE_AREA  = 0 0 466.308 0 466.308 108.0 319.824 108.0 319.824 180.0 0 180.0
+export CORE_AREA = 0 0 466.308 0 466.308 107.46 319.824 107.46 319.824 180.0 0 180.0
+endif
 
 # FLOORPLAN
 export SCAN_CHAIN_BITS    = 40 41 42 43
@@ -31,10 +41,14 @@ export MACRO_PLACE_HALO   = 1 1
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 
-# The vertical channel stays free of the top's own cells from 22 um below the notch's corner to
-# 23 um above it. Kept free from 130 to 215 um, the cells crowded the channels between the lanes
-# and overflowed them instead.
-export CHANNEL_BLOCKAGE ?= 150:195
+# A stretch of the channel west of the map can be kept free of the top's own cells, from
+# CHANNEL_BLOCKAGE's first to its second height. None is kept by default.
+export CHANNEL_BLOCKAGE ?=
+
+# CLOCK TREE
+# The registers behind the pixel and reference inputs are clocked at the mean arrival that their
+# budgets count from (post_cts.tcl).
+export INPUT_REGISTER_PORTS = ref_valid ref_line ref_data* pix_*
 
 # TIMING REPAIR
 # The reference inputs missed hold by 6 ps at sign-off with the common margin of 15 ps, where the

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. floorplan_util.tcl]
 proc top_layout {} {
   set west_channel 6.0
   set south_channel 5.0
-  set map_channel 8.0
+  set north_channel 5.0
   set east_channel 5.0
 
   lassign [die_box] die_x0 die_y0 die_x1 die_y1
@@ -20,12 +20,24 @@ proc top_layout {} {
   set map_width [microns [$map_master getWidth]]
 
   # NOTCH
-  set notch_x [snap [expr {$die_x0 + 2.0 * ($die_x1 - $die_x0) / 3.0}] 0.144]
-  set notch_y [snap [expr {$die_y0 + 0.6 * ($die_y1 - $die_y0)}] 0.048]
+  # The outline's one inner corner. Revision B narrows the lower arm and leaves the notch in place.
+  foreach {x y} $::env(DIE_AREA) {
+    if {abs($x - $die_x0) > 0.001 && abs($x - $die_x1) > 0.001 && abs($y - $die_y0) > 0.001 && \
+        abs($y - $die_y1) > 0.001} {
+      set notch_x $x
+      set notch_y $y
+    }
+  }
+
+  # REGION MAP
+  # Upright beside the lanes' east ends, its east edge on the notch's west edge, so that the map
+  # and not the lower arm sets the die's height.
+  set map_x [expr {$notch_x - $map_width}]
+  set map_y [snap_up [expr {$die_y0 + $south_channel}] 0.048]
 
   # LANES
   # Stacked from the south channel up, lane 0 at the north, with equal channels between them.
-  set lane_gap [expr {($die_y1 - $die_y0 - 2 * $south_channel - 4 * $lane_height) / 3.0}]
+  set lane_gap [expr {($die_y1 - $die_y0 - $south_channel - $north_channel - 4 * $lane_height) / 3.0}]
   set lane_x [snap_up [expr {$die_x0 + $west_channel}] 0.144]
   set lanes {}
   for {set lane 0} {$lane < 4} {incr lane} {
@@ -33,13 +45,11 @@ proc top_layout {} {
     lappend lanes [list $lane_x [snap $y 0.048] $lane_width $lane_height]
   }
 
-  # LOWER ARM
-  # The map stands right under the notch's south-west corner, and the crossbar's east edge lies
-  # one channel inside the die's.
-  set map_x $notch_x
-  set map_y [snap [expr {$notch_y - $map_height}] 0.048]
+  # CROSSBAR
+  # The lower arm's east third, from the south channel up to the notch, one channel inside the
+  # die's east edge.
   set xbar_x [snap [expr {$die_x1 - $east_channel - $xbar_width}] 0.144]
-  set xbar_y [snap [expr {$die_y0 + $south_channel}] 0.048]
+  set xbar_y [snap_up [expr {$die_y0 + $south_channel}] 0.048]
 
   return [dict create notch_x $notch_x notch_y $notch_y lanes $lanes \
     map [list $map_x $map_y $map_width $map_height] \

@@ -13,20 +13,17 @@ lassign [dict get $layout xbar] x y
 put_macro [[ord::get_db_block] findInst u_xbar] $x $y R0
 
 # REGION MAP
-# Upright with its pins west, towards the map control in the vertical channel.
+# Upright with its pins west, towards the map control in the channel beside it. Turned to MY or
+# R180, a third of its pins would face the notch's edge above the crossbar with no channel there.
 lassign [dict get $layout map] x y
 put_macro [macros_of fakeram7_2048x39 *u_map* 1] $x $y R0
 
-# VERTICAL CHANNEL
-# Lane 0's results, the register bus and the map control pass the notch's corner in the 12 um
-# channel. With the top's own cells there as well, 1,593 nets had to cross the edge of the
-# stretch beside lane 1 on 1,431 tracks. The global placer keeps out of the channel from
-# CHANNEL_BLOCKAGE's first to its second height, and only repair buffers go there.
+# CHANNEL WEST OF THE MAP
 if {$::env(CHANNEL_BLOCKAGE) ne ""} {
   lassign [split $::env(CHANNEL_BLOCKAGE) :] blockage_y0 blockage_y1
   lassign [lindex [dict get $layout lanes] 0] lane_x lane_y lane_width
   set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu [expr {$lane_x + $lane_width}]] \
-    [dbu $blockage_y0] [dbu [dict get $layout notch_x]] [dbu $blockage_y1]]
+    [dbu $blockage_y0] [dbu [lindex [dict get $layout map] 0]] [dbu $blockage_y1]]
   $blockage setSoft
 }
 

@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # middle of every M6 pin strap, and fed 1.5 um along that strap from the nearest M7 via the lanes
 # dropped 19 mV. Straps at half the pitch, with one VDD strap over the lanes' middle, bring every
 # point of a partition's pins within 2.7 um of both nets' vias.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 3.214
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.945
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -30,7 +30,7 @@ for {set bit 0} {$bit < 99} {incr bit} {
     lappend references [lindex $lane_refs $bit]
   }
 }
-spread_pins $references south [expr {$lane_x + 4.0}] [expr {$lane_x + 115.0}] M3
+spread_pins $references south [expr {$lane_x + 154.0}] [expr {$lane_x + 265.0}] M3
 
 # EAST
 # Results on the lower arm's east edge, on the crossbar's own tracks.
