@@ -17,7 +17,7 @@ port                   dir    width   meaning
 ``clk``                in     1       core clock, 1.35 GHz
 ``rst_n``              in     1       core reset, active low, asynchronous to ``clk``
 ``host_clk``           in     1       register-port clock, 100 MHz
-``host_rst_n``         in     1       register-port reset, active low
+``host_rst_n``         in     1       register-port reset, active low, asynchronous to ``host_clk``
 ``pix_valid``          in     1       a pixel word is present
 ``pix_line``           in     1       first word of a line
 ``pix_swath``          in     1       first word of a swath (with ``pix_line``)
@@ -42,25 +42,50 @@ port                   dir    width   meaning
 ``scan_out``           out    44      scan chain outputs
 =====================  =====  ======  ==============================================================
 
+An input is read only under its qualifier, and may take any value, unknown
+included, at other times:
+
+* ``pix_line``, ``pix_swath`` and ``pix_data`` in cycles with ``pix_valid``
+  high;
+* ``ref_line[n]`` and band ``n`` of ``ref_data`` in cycles with
+  ``ref_valid[n]`` high;
+* ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` while ``cfg_req`` is high;
+* ``scan_in`` while ``scan_en`` is high.
+
+Once both resets have ended, no output but ``scan_out`` is unknown.
+``cfg_rdata`` holds the data of the last access, which is unknown only after a
+read of a map entry never written since power-up. ``test_mode`` reaches the
+partitions' pins but drives no logic in this revision. ``scan_out`` is tied to
+0 in the RTL and carries the last flop of each chain in the layout.
+
 Pixel and result streams
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``pix_line``, ``pix_swath`` and ``pix_data`` are read only in cycles with
-``pix_valid`` high. A swath is carried one word a cycle; lines are exactly 32
-words. The result word of the word on the pixel pins in cycle ``n`` is on the
-result pins in cycle ``n + 144``. ``res_data`` is 0 in cycles with
-``res_valid`` low.
+A swath is carried one word a cycle; lines are exactly 32 words. The result
+word of the word on the pixel pins in cycle ``n`` is on the result pins in
+cycle ``n + 144``. ``res_line``, ``res_swath`` and ``res_data`` are 0 in
+cycles with ``res_valid`` low.
 
 Reference stream and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Band ``n`` sends a reference word (``ref_valid[n]``, ``ref_line[n]``,
 ``ref_data`` bits ``96n+95`` to ``96n``) only while it holds a credit. The
-frame-store controller starts with no credits at ``rst_n`` and adds one for
-each cycle with ``ref_credit[n]`` high. Each reference word belongs to the live
-word of the same band in the same position of the stream, and the frame store
-sends a swath's references ahead of its pixels, up to the 128 words that the
-credits allow. ``ref_line[n]`` marks the first word of each reference line.
+frame-store controller resets its count to 0 with ``rst_n`` and adds one for
+each cycle with ``ref_credit[n]`` high.
+
+After a core reset each lane grants 128 credits, one pulse a cycle in
+consecutive cycles. The first pulse is on ``ref_credit[n]`` from the 20th
+rising ``clk`` edge after ``rst_n`` rises at the top's pins (16 cycles after
+the lane's own reset input rises). From then on the lane returns one credit
+for each reference word that leaves its alignment buffer or is dropped as
+owed, at most one pulse a cycle.
+
+Each reference word belongs to the live word of the same band in the same
+position of the stream, and the frame store sends a swath's references ahead
+of its pixels, up to the 128 words that the credits allow. A reference word
+serves its live word if it reaches the top's pins at least two cycles before
+it. ``ref_line[n]`` marks the first word of each reference line.
 
 Register port
 ~~~~~~~~~~~~~
@@ -74,11 +99,15 @@ A four-phase handshake on ``host_clk``:
 3. the host drops ``cfg_req``;
 4. the block drops ``cfg_ack``; the host may then raise ``cfg_req`` again.
 
-An access takes about 8 ``host_clk`` cycles from ``cfg_req`` to ``cfg_ack``,
-longer while a partition write is held after a swath marker (up to
+With ``clk`` at 1.35 GHz and the core free, ``cfg_ack`` rises four
+``host_clk`` cycles after ``cfg_req`` rises and falls four cycles after
+``cfg_req`` falls, so a whole access takes about eight. The acknowledge comes
+later while a partition write is held after a swath marker (up to
 ``SWITCH_HOLD`` core cycles) or a map access waits for the prefetch (up to 40
-core cycles), and for the whole of a core reset. Addresses that no register
-occupies read as 0 and ignore writes; they are acknowledged like others.
+core cycles), and an access to a register waits for the whole of a core
+reset. After a write, ``cfg_rdata`` reads 0. Addresses that no register
+occupies read as 0 and ignore writes, and they are acknowledged at once, also
+during a core reset.
 
 Reset cases
 ~~~~~~~~~~~
@@ -86,29 +115,35 @@ Reset cases
 ==================================  ==========================================================================
 case                                outcome
 ==================================  ==========================================================================
-``rst_n`` low                       pixel and reference words dropped; no credit; results stop; register
-                                    requests are held until the reset ends, then performed
+``rst_n`` low                       pixel and reference words dropped; no credit; results stop; requests
+                                    to occupied addresses are held until the reset ends, then performed
 ``rst_n`` low during an access      not yet performed: performed after the reset, then acknowledged;
                                     already acknowledged: stays acknowledged with its read data until
                                     ``cfg_req`` falls; a register it wrote is cleared, a map entry is kept
 ``host_rst_n`` low                  ``cfg_ack`` low; no request is taken; the core keeps running and
-                                    scoring; an access already performed by the core stays performed
+                                    scoring; an access already performed by the core stays performed,
+                                    one not yet begun is dropped (see Where requests meet)
 first cycle after ``rst_n`` ends    a register request is performed; pixel words are ignored until a word
-                                    with ``pix_swath``; the first credit comes 16 cycles later
+                                    with ``pix_swath``; the credit grant starts (see Reference stream and
+                                    credits)
 first cycle after ``host_rst_n``    a request raised in that cycle is taken and acknowledged
 both low                            both sets of effects; neither needs the other to end first
 ==================================  ==========================================================================
 
 Minimum reset lengths are 16 ``clk`` cycles for ``rst_n`` and 4 ``host_clk``
-cycles for ``host_rst_n``. The first swath marker after ``rst_n`` rises comes
-at least 256 ``clk`` cycles later.
+cycles for ``host_rst_n``, with both clocks running. ``clk`` must run during a
+host reset too, because the reset reaches the core side of the handshake
+through a synchronizer in ``clk``. The first swath marker after ``rst_n`` rises
+comes at least 256 ``clk`` cycles later.
 
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Bits not listed read as 0. Staged
-tables take effect at the next swath marker (see the specification). After
-``rst_n`` every register holds its reset value.
+Registers are 32 bits at word addresses. Bits not listed read as 0, and
+writes to read-only registers are ignored. Staged tables take effect at the
+next swath marker (see the specification), and a read of a staged register
+returns the staged value. After ``rst_n`` every register holds its reset
+value.
 
 Top (``0x0000`` to ``0x00FF``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -117,15 +152,20 @@ Top (``0x0000`` to ``0x00FF``)
 address     name              access  reset        fields
 ==========  ================  ======  ===========  =====================================================
 ``0x0000``  ``ID``            R       0x0D5E_0A01  block identifier, revision A
-``0x0001``  ``STATUS``        R       0           ``[0]`` row0_ready, ``[1]`` switch_pending (a partition
+``0x0001``  ``STATUS``        R       0            ``[0]`` row0_ready, ``[1]`` switch_pending (a partition
                                                    write would wait), ``[2]`` stream_enabled (a swath
                                                    marker has arrived since the core reset)
-``0x0002``  ``ERROR``         R/W1C   0           ``[0]`` stream, ``[1]`` too_long, ``[2]`` ecc_corrected,
+``0x0002``  ``ERROR``         R/W1C   0            ``[0]`` stream, ``[1]`` too_long, ``[2]`` ecc_corrected,
                                                    ``[3]`` ecc_uncorrectable, ``[4]`` row0_not_ready
-``0x0003``  ``ECC_INJECT``    R/W     0           ``[5:0]`` first stored bit to flip, ``[6]`` enable first,
+``0x0003``  ``ECC_INJECT``    R/W     0            ``[5:0]`` first stored bit to flip, ``[6]`` enable first,
                                                    ``[13:8]`` second stored bit, ``[14]`` enable second;
                                                    applied to the next map write, then cleared
 ==========  ================  ======  ===========  =====================================================
+
+``ERROR.ecc_corrected`` and ``ERROR.ecc_uncorrectable`` are set by every map
+read, the prefetch's as well as the host's. The other bits are set as the
+specification gives ("tarifa-dsel specification", sections Pixel stream and
+Region prefetch).
 
 Map (``0x8000`` to ``0x87FF``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,16 +183,14 @@ Lane ``n`` answers at ``0x1000 + 0x100 n + offset``. A write to
 ==========  ================  ======  ===========  =====================================================
 offset      name              access  reset        fields
 ==========  ================  ======  ===========  =====================================================
-``0x02``    ``LANE_ERROR``    R/W1C   0           ``[0]`` ref_overrun (word without credit),
+``0x02``    ``LANE_ERROR``    R/W1C   0            ``[0]`` ref_overrun (word without credit),
                                                    ``[1]`` ref_missing (needed word not there),
                                                    ``[2]`` ref_misaligned (line markers differ)
-``0x10+r``  ``REGION[r]``     R/W     0x8000      staged; ``[1:0]`` pitch minus 1, ``[4:2]`` score
+``0x10+r``  ``REGION[r]``     R/W     0x8000       staged; ``[1:0]`` pitch minus 1, ``[4:2]`` score
                                                    shift, ``[15:8]`` die-to-die gain (``ufixed(0 downto
                                                    -7)``, 0x80 is 1.0)
-``0x40``    ``SHIFT``         R/W     0           staged; ``[3:0]`` fx, ``[7:4]`` fy, in sixteenths
+``0x40``    ``SHIFT``         R/W     0            staged; ``[3:0]`` fx, ``[7:4]`` fy, in sixteenths
 ==========  ================  ======  ===========  =====================================================
-
-A read of a staged register returns the staged value.
 
 Crossbar (``0x2000`` to ``0x20FF``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,28 +198,89 @@ Crossbar (``0x2000`` to ``0x20FF``)
 ==========  ================  ======  ===========  =====================================================
 offset      name              access  reset        fields
 ==========  ================  ======  ===========  =====================================================
-``0x10+r``  ``DETECTOR[r]``   R/W     0           staged; ``[1:0]`` 0 none, 1 array, 2 die-to-die,
+``0x10+r``  ``DETECTOR[r]``   R/W     0            staged; ``[1:0]`` 0 none, 1 array, 2 die-to-die,
                                                    3 absolute
-``0x20+s``  ``SLOT[s]``       R/W     ``s``       staged; ``[4:0]`` chosen score ``8n+i`` for slot ``s``
+``0x20+s``  ``SLOT[s]``       R/W     ``s``        staged; ``[4:0]`` chosen score ``8n+i`` for slot ``s``
 ==========  ================  ======  ===========  =====================================================
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-* A map access and a prefetch read in the same cycle: the prefetch goes first;
-  the access takes the next free cycle.
-* A partition write and a swath marker at the top's pins in the same cycle:
-  the write waits ``SWITCH_HOLD`` cycles and applies to the swath after.
-* A write to ``ERROR`` or ``LANE_ERROR`` in the cycle in which the hardware
-  sets a bit: the set wins, and the bit stays 1.
-* A map write to entries 0 to 15 while the row-0 buffer is filling: the fill
-  starts again after the write, and ``row0_ready`` rises only after it.
-* ``ECC_INJECT`` naming one stored bit twice: the two flips cancel, and the
-  entry is written without error. Indices 39 to 63 name no stored bit and flip
-  nothing.
-* A swath marker inside a line (fewer than 32 words since the last line
-  start): ``ERROR.stream`` is set and the new swath starts at that word.
-* A core reset and a register request: see the reset cases above.
+Where two requests meet on one register, memory, buffer or slot, the outcome
+is as below. Two register accesses never meet, because the register port
+carries one access at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - A partition write and a swath marker at the top's pins in the same
+       cycle, or a partition write in the ``SWITCH_HOLD`` cycles after a
+       marker
+     - The write waits until ``SWITCH_HOLD`` cycles have passed after the
+       marker's cycle, and applies from the marker after that. A further
+       marker inside the hold starts it again.
+   * - A write to a staged register (``REGION``, ``SHIFT``, ``DETECTOR``,
+       ``SLOT``) while a swath runs, outside the hold
+     - The staged copy changes at once. The running swath keeps its active
+       copy, and the new value applies from the next marker. Of two writes to
+       one register before a marker, the later one applies.
+   * - A read of a partition register inside the hold
+     - The read is not held.
+   * - A write to ``ERROR`` or ``LANE_ERROR`` in the cycle in which the
+       hardware sets a bit
+     - The set wins, and the bit stays 1.
+   * - A core reset and a register request
+     - See Reset cases.
+   * - A core reset during a map write that the reset returns to pending
+     - The reset clears ``ECC_INJECT``, so the write is performed after the
+       reset without the injected flips.
+   * - A host reset and a request that the core has not performed
+     - A request that the core has not begun (a write held after a marker,
+       say) is dropped and never acknowledged. One that the core has begun
+       when the reset reaches the core side, two ``clk`` edges after
+       ``host_rst_n`` falls, may still take effect without an acknowledge.
+       Which of the two happens is not defined, so the host repeats after a
+       host reset every write that it needs.
+   * - A map access and the prefetch in the same cycle
+     - The next-row fetch goes first, then the row-0 fill, then the host. The
+       access takes the next cycle that both leave free, at most 40 cycles
+       later.
+   * - A map write during a swath
+     - The entry applies to every tile row fetched after the write. A row
+       already in the current-row or next-row buffer keeps the old entry until
+       it is fetched again.
+   * - A map write to entries 0 to 15, at any time
+     - ``STATUS.row0_ready`` falls, and the row-0 fill starts again after the
+       write. ``row0_ready`` rises only once the new fill has read all 16
+       entries.
+   * - A swath marker while ``STATUS.row0_ready`` is low
+     - ``ERROR.row0_not_ready`` is set. The swath's first tile row takes what
+       the row-0 buffer holds, a mix of old and new entries, so its regions
+       are not defined.
+   * - A swath marker while a next-row fetch runs
+     - The fetch is abandoned and tile row 1 is fetched for the new swath.
+   * - ``ECC_INJECT`` naming one stored bit twice
+     - The two flips cancel, and the entry is written without error. Indices
+       39 to 63 name no stored bit and flip nothing.
+   * - A swath marker inside a line (fewer than 32 words since the last line
+       start)
+     - ``ERROR.stream`` is set and the new swath starts at that word.
+   * - A reference word sent without a credit
+     - The lane drops the word, stores nothing, returns no credit and sets
+       ``LANE_ERROR.ref_overrun``. Later words keep their alignment.
+   * - A live word that finds the alignment buffer empty, because its
+       reference word reaches the top's pins less than two cycles ahead of it
+       or not at all
+     - The live word's die-to-die result is invalid and
+       ``LANE_ERROR.ref_missing`` is set. Its reference word, the next to
+       reach the lane, is dropped and its credit returned, so later words stay
+       aligned.
+   * - Two slots that name the same chosen score
+     - Both carry that score. A slot carries exactly one chosen score, so the
+       lanes never compete for a slot.
 
 Partition ports
 ---------------
@@ -250,3 +349,9 @@ target register. For a read it loads ``cb_rdata`` from a register at edge
 edge ``E+3``. The crossbar lies across the die from the register port, so
 its bus passes one register stage each way inside the top; at the
 crossbar's pins the timing is the same, counted from the stage's edge.
+
+A write that lands at the edge at which the partition loads its active tables
+(a swath marker at a lane's ``pix_`` pins, or the marked word leaving the
+crossbar's retiming buffers) is not taken into the active copy. It applies
+from the following switch. Inside ``tarifa_dsel`` the top's hold-off keeps
+this case from arising.

@@ -1,0 +1,373 @@
+Integration notes
+=================
+
+tarifa-dsel scores a darkfield inspection stream of 43.2 Gpixel/s on a 1.35 GHz clock, with a
+detector chosen per region of the wafer map. We build it as one hardened layout on ASAP7,
+``tarifa_dsel``, which holds four lane partitions, a crossbar partition, the region map and the
+register port. The chip places it twice, one copy per light-collection channel. Ports and
+registers are defined in the interface description ("tarifa-dsel interface"), and behaviour in
+the specification ("tarifa-dsel specification").
+
+Each revision is handed over as one folder a level, gathered from the layout results: the merged
+GDS, the abstract, timing views and the mean clock arrival at the slow, typical and fast corners,
+the final netlist, parasitics and the constraints of both modes (``func`` and ``shift``), with a
+manifest that marks the estimates ("Sign-off scripts", section Hand-off views and pin
+comparison). The chip needs the top's folder alone, since the partitions are inside its GDS and
+its views.
+
+Outline
+-------
+
+The outline is an L with six corners. The notch at the north-east corner, a third of the width
+and 40% of the height, is left to the chip's host interface, and the block has no rows, cells,
+pins or wires there. The four lanes lie as horizontal strips over the west two-thirds, ``u_lane0``
+at the north, each the same layout placed unmirrored. The crossbar takes the lower arm under the
+notch, its east edge one 5 um channel inside the die's, and the map stands upright beside the
+lanes' east ends, against the notch's west edge.
+
+The block's origin is the south-west corner of its die. It was laid out and signed off as drawn
+(R0) only.
+
+.. Figures from flow/tarifa_dsel at commit 2dc51ee; rerun when the outline changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - figure (um)
+   * - die, bounding box
+     - 479.808 x 180.0
+   * - notch, from its south-west corner to the die's north-east corner
+     - 159.984 x 72.0, from (319.824, 108.0)
+   * - rows, north end under the notch
+     - y = 107.46
+   * - lane, each
+     - 285.282 x 36.72
+   * - lane origins, ``u_lane0`` to ``u_lane3``
+     - x = 6.048; y = 138.24, 93.84, 49.392, 4.992
+   * - crossbar
+     - 147.042 x 102.87 at (327.744, 5.04)
+   * - region map
+     - 20.33 x 166.6 at (299.36, 5.04)
+   * - west pins, band ``n`` of ``pix_data``
+     - band 0 y = 163.46 to 139.24; band 1 y = 119.06 to 94.84; band 2 y = 74.612 to 50.392;
+       band 3 y = 30.212 to 5.992
+   * - west pins, ``pix_valid`` to ``pix_swath``
+     - y = 92.34 to 90.34
+   * - south pins, references and credits
+     - x = 160.048 to 271.048
+   * - east pins, results
+     - y = 6.04 to 106.91
+   * - north pins, lane scan and test
+     - x = 2.0 to 40.0
+   * - north pins, ``clk`` and ``rst_n``
+     - x = 158.912 to 160.912
+   * - north pins, register port, host clock and reset, chains 32 to 43
+     - x = 219.824 to 317.824
+   * - M7 supply straps
+     - width 0.544, VDD to VSS spacing 0.128, pitch 5.4, offset 1.945
+   * - revision B strip, from the lower arm's east edge
+     - width set by the crossbar's utilization of 57%
+
+Pins
+----
+
+Pins are spread evenly over their stretch in the table above, one a routing track, each a 0.3 um
+stub of the layer's minimum width on the die's edge. No pin sits on the notch's edges or on the
+south edge east of the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - edge
+     - layer
+     - pins, in order
+   * - west
+     - M4
+     - Band ``n`` of ``pix_data`` at the height of lane ``n``, on the lane's own tracks, bit ``96n``
+       at the north end. ``pix_valid``, ``pix_line`` and ``pix_swath``, north to south, in the
+       channel between lanes 1 and 2.
+   * - south
+     - M3
+     - ``ref_valid``, ``ref_line``, ``ref_data`` and ``ref_credit`` under the lanes, west to east.
+       Each bit of a band stands beside the same bit of the other three bands, band 0 first:
+       ``ref_valid[0]`` to ``ref_valid[3]``, ``ref_line[0]`` to ``ref_line[3]``, then
+       ``ref_data[0]``, ``ref_data[96]``, ``ref_data[192]``, ``ref_data[288]``,
+       ``ref_data[1]`` and so on, and ``ref_credit[0]`` to ``ref_credit[3]`` last.
+   * - east
+     - M4
+     - On the lower arm, on the crossbar's own tracks, south to north: ``res_data[0]`` to
+       ``res_data[255]``, then ``res_valid``, ``res_line`` and ``res_swath``.
+   * - north
+     - M3
+     - At the west end, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[31]`` and
+       ``scan_out[0]`` to ``scan_out[31]``. Over the middle of the west two-thirds, ``clk``
+       then ``rst_n``. At the east end, next to the notch, ``scan_in[32]`` to ``scan_in[43]``,
+       ``scan_out[32]`` to ``scan_out[43]``, ``host_clk``, ``host_rst_n``, ``cfg_req``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack`` and ``cfg_rdata``, each bus
+       from bit 0.
+   * - over the block
+     - M7
+     - ``VDD`` and ``VSS`` straps over the whole block but the notch.
+
+Power
+-----
+
+The block's only supply pins are its M7 straps, which run north to south in pairs of VDD and VSS
+at the width, spacing, pitch and offset of the table above. Over the lower arm they stop at the
+notch's south edge. In the layouts built so far, each VSS strap is centred on the offset plus a
+whole number of pitches, and its VDD strap 0.672 um east of it.
+
+The block routes signals on M1 to M7, so the chip keeps its own wires over the block to M8 and
+above, and meets the straps from M8, which runs east to west. Sign-off fed every strap of both
+nets, so the chip's grid should reach each of them.
+
+The specification allows a static drop of 3% a rail, 1% inside each partition and 2% in the top.
+Sign-off feeds each net at the M7 straps as an ideal source, so whatever the chip's grid drops
+on the way to the straps comes on top of this share. The layouts of commit ``aa76c16``, on the
+previous outline, gave:
+
+=========  ==========  ==========
+level      VDD         VSS
+=========  ==========  ==========
+lane       0.77%       0.78%
+crossbar   0.42%       0.42%
+top        0.66%       1.52%
+summed     1.42%       2.31%
+=========  ==========  ==========
+
+On those layouts sign-off's power of one copy at the workload is 563.5 mW at the typical corner.
+It rests in part on an assumed SRAM power (see Estimated and unchecked).
+
+Clocks and port budgets
+-----------------------
+
+===============  ============================  =====================================================
+clock            frequency                     use
+===============  ============================  =====================================================
+``clk``          1.35 GHz (740.7 ps) in        everything but the register port
+                 ``func``, 100 MHz in
+                 ``shift``
+``host_clk``     100 MHz in both modes         register port, asynchronous to ``clk``
+===============  ============================  =====================================================
+
+Both clocks are timed with 22 ps of uncertainty for setup and 8 ps for hold, and the chip's
+jitter is taken to lie within them. The two clocks need no relation to each other, since every
+crossing between them is synchronized inside the block.
+
+The budgets below are the time that the chip takes outside the block. An input budget is the
+latest time after the clock edge at which the chip brings a new value to the pin, and an output
+budget is the time that the chip needs after the pin before the next edge. The minimum of 0
+means that an input holds its value up to the edge, and that an output changes no earlier than
+the edge. Every edge is counted from the mean arrival of the clock at the block's registers.
+Inputs are timed as driven by ``BUFx4_ASAP7_75t_R``, and outputs with a load of 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 19 19
+
+   * - ports
+     - clock
+     - direction
+     - budget, max
+     - budget, min
+   * - ``pix_valid``, ``pix_line``, ``pix_swath``, ``pix_data``
+     - ``clk``
+     - in
+     - 300 ps
+     - 0
+   * - ``ref_valid``, ``ref_line``, ``ref_data``
+     - ``clk``
+     - in
+     - 370 ps
+     - 0
+   * - ``ref_credit``
+     - ``clk``
+     - out
+     - 370 ps
+     - 0
+   * - ``res_valid``, ``res_line``, ``res_swath``, ``res_data``
+     - ``clk``
+     - out
+     - 330 ps
+     - 0
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - ``host_clk``
+     - in
+     - 4.0 ns
+     - 0
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``host_clk``
+     - out
+     - 4.0 ns
+     - 0
+   * - ``scan_en``, ``test_mode``, ``scan_in[42:0]``
+     - ``clk``
+     - in
+     - a quarter of the period
+     - 0
+   * - ``scan_out[42:0]``
+     - ``clk``
+     - out
+     - a quarter of the period
+     - 0
+   * - ``scan_in[43]``
+     - ``host_clk``
+     - in
+     - 2.5 ns
+     - 0
+   * - ``scan_out[43]``
+     - ``host_clk``
+     - out
+     - 2.5 ns
+     - 0
+   * - ``rst_n``, ``host_rst_n``
+     - none
+     - in
+     - asynchronous
+     -
+
+The pixel, reference, result and register-port budgets are the same in ``shift``. In ``func``
+the test ports are held low, and in ``shift`` a quarter of the period is 2.5 ns.
+
+The hand-off gives the mean arrival of each clock at the top's registers, one figure a corner, and
+its mode constraints name the register nearest that arrival at the slow corner as the reference
+of every port budget.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time, in any order or together. Inside
+the block each passes a synchronizer of two flops in every clock that it reaches, and neither
+needs the other to end first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - reset
+     - alone
+     - minimum low time
+   * - ``rst_n``
+     - Clears every pipeline, counter, flag, staged and active table, the row buffers and the
+       credit state. Pixel and reference words that arrive during it are dropped and results
+       stop. The map keeps its contents, and its tile row 0 is read again after the reset.
+       Register requests to occupied addresses wait and are performed after it, and an access
+       already acknowledged stays acknowledged. After it, pixel words are ignored until one
+       carries ``pix_swath``.
+     - 16 ``clk`` cycles
+   * - ``host_rst_n``
+     - Holds ``cfg_ack`` low at once and takes no request. A request that the core has not begun
+       is dropped. The core keeps scoring, and its registers and the map are untouched.
+     - 4 ``host_clk`` cycles, with ``clk`` running too
+
+The first swath marker may come no earlier than 256 ``clk`` cycles after ``rst_n`` rises. After
+a map write to entries 0 to 15, the host waits for ``STATUS.row0_ready`` before it starts a swath.
+The interface description gives each case in full ("tarifa-dsel interface", sections Reset cases
+and Where requests meet).
+
+Frame store and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame-store controller runs on ``clk``. It must reset its credit count of each band to 0 with
+``rst_n`` and keep it there while ``rst_n`` is low, because the lane forgets every credit it
+granted before.
+
+After a core reset each lane grants 128 credits, one pulse a cycle on ``ref_credit[n]``, the
+first at the 20th rising ``clk`` edge after ``rst_n`` rises at the block's pins. The lane then
+returns one credit for each reference word that it uses or drops as owed. A word sent without a
+credit is dropped and sets the lane's ``ref_overrun`` flag, and a word that reaches the pins less
+than two cycles ahead of its live word comes too late for it.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``host_clk``. The host sets ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata``, raises ``cfg_req``, and keeps the three stable while ``cfg_req``
+is high. The block raises ``cfg_ack`` once it has performed the access, and ``cfg_rdata`` is valid
+while ``cfg_ack`` is high. The host then drops ``cfg_req`` and waits for ``cfg_ack`` to fall
+before the next request.
+
+With the core free, ``cfg_ack`` rises four ``host_clk`` cycles after ``cfg_req`` and falls four
+cycles after ``cfg_req`` falls. A partition write held after a swath marker waits up to 160
+``clk`` cycles (about 12 ``host_clk`` cycles), a map access up to 40 ``clk`` cycles, and a
+register access the whole of a core reset, so the host's time-out must allow for a core reset.
+
+Test
+----
+
+Full scan uses ``SDFH`` flops, which drive ``QN`` alone, so every flop inverts. In ``shift``,
+``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz. In ``func`` both pins are
+low. ``scan_en`` is also the test enable of every clock gate, so gated clocks run while it is
+high. ``test_mode`` reaches the partitions but drives no logic in revision A.
+
+The block has 44 chains, on ``scan_in[43:0]`` and ``scan_out[43:0]``. A chain never mixes
+clocks, holds at most 2,000 flops and never ends on a synchronizer's first stage.
+
+=========  ==================================  ======  =====================  ============
+bits       level                               chains  flops a chain          clock
+=========  ==================================  ======  =====================  ============
+0 to 31    lane ``n`` on ``8n`` to ``8n+7``    32      677 or 678             ``clk``
+32 to 39   crossbar                            8       920 or 921             ``clk``
+40 to 42   top                                 3       948 or 949             ``clk``
+43         top, register port                  1       38                     ``host_clk``
+=========  ==================================  ======  =====================  ============
+
+The lengths are those of the layouts of commit ``aa76c16``. Whether a chain inverts depends on
+its flops and on the inverters of repair, so the list of lengths and polarities is taken from
+the scan shift check (``make scan-shift``) on the layout that the chip receives. A load of the
+longest chain takes 949 shift cycles, 9.5 us at 100 MHz.
+
+Revisions A and B
+-----------------
+
+In revision B the chip's defect-record writer takes a strip from the lower arm's east edge, and
+the crossbar partition and the top are laid out again, narrower by that strip. The strip's width
+is set by the crossbar's utilization of 57%, and stands in the outline table once it is known.
+The pin comparison (``make pin-compare``) checks the rows on pins, supply straps and height
+below, from the two revisions' abstracts.
+
+==============================  ==========================================================
+item                            revision B against revision A
+==============================  ==========================================================
+RTL and netlists                unchanged
+lane layouts                    unchanged
+crossbar and top layouts        laid out again, narrower by the strip
+west, south and north pins      same layer and position, exactly
+result pins                     move with the east edge, in the same order, on M4
+supply straps                   unchanged west of revision B's east edge
+die height, notch's corner      unchanged
+==============================  ==========================================================
+
+Since the RTL is the same, ``ID`` reads ``0x0D5E_0A01`` in both, and it cannot tell the
+revisions apart. At commit ``2dc51ee`` revision B has its configurations and its pin comparison,
+but its layouts have not been built, so the comparison has not run on them.
+
+Estimated and unchecked
+-----------------------
+
+* The register files and the map have typical timing views only. Every corner reads them with
+  derates of 10%, so every slack on a path into or out of an SRAM, at every level, is an
+  estimate.
+* SRAM power is taken as 1.5 mW for each 128x64 register file, 0.6 mW for each 32x46 and 2.5 mW
+  for the map. Power and IR drop are estimates on that basis, and the power run had no cell
+  delays, so glitch power is left out.
+* The ``fakeram7_2048x39`` and ``fakeregfile`` macros have no GDS, so the merged GDS holds empty
+  cells for all 61 of them, and the chip's DRC, LVS and fill see nothing inside them.
+* The kit's extraction rules hold one RC corner, so the three parasitics files of a level are one
+  extraction.
+* The pin comparison leaves out blockages, antenna data and whether the abstracts match the GDS.
+* On the layouts of commit ``aa76c16``, flat timing across the levels misses setup by 0.4 ps at
+  the slow corner, at ``ref_data[281]``, whose register is clocked 78 ps before the mean arrival
+  that the input budget counts from. The top's own sign-off on its partitions' views passes with
+  6.5 ps.
+* On the same layouts the lanes are placed at 42.7% utilization against the specification's
+  63%.
+* The figures of the outline table come from the flow's settings, not from a routed layout. The
+  sign-off figures quoted here come from the layouts of commit ``aa76c16``, on the previous
+  outline.
+* Not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop,
+  clock slew (no limit is set) and antennas (ASAP7 has no antenna rules).
+* A mirrored or rotated placement of the block is not checked.
