@@ -5,8 +5,21 @@ CI_OUT := build/signoff-ci
 
 include tools/tools.mk
 
-RESULTS = build/flow/$(1)/results/asap7/$(1)/base
-REPORTS = build/flow/$(1)/reports/asap7/$(1)/base
+# REVISIONS
+# REVISION=b builds and checks revision B, in which the crossbar and the top are laid out again as
+# the flow variant revision_b, in an outline narrowed by the defect-record writer's strip. The
+# lanes are revision A's.
+REVISION ?= a
+REVISION_B_LEVELS := dsel_xbar tarifa_dsel
+REVISION_B_STRIP := 13.5
+REVISION_B_UTILIZATION := 57
+REVISION_LEVELS = $(if $(filter b,$(REVISION)),$(REVISION_B_LEVELS),$(LEVELS))
+CONFIG = signoff/$(1)$(if $(and $(filter b,$(REVISION)),$(filter $(REVISION_B_LEVELS),$(1))),_b).toml
+VARIANT = $(if $(and $(filter b,$(REVISION)),$(filter $(REVISION_B_LEVELS),$(1))),revision_b,base)
+RESULTS = build/flow/$(1)/results/asap7/$(1)/$(call VARIANT,$(1))
+REPORTS = build/flow/$(1)/reports/asap7/$(1)/$(call VARIANT,$(1))
+CHECK_SETTINGS = $(if $(filter b,$(REVISION)),$(if $(filter dsel_xbar,$(1)),CHECK_UTILIZATION=$(REVISION_B_UTILIZATION)) \
+  $(if $(filter tarifa_dsel,$(1)),CHECK_STRIP=$(REVISION_B_STRIP)))
 PLATFORM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeregfile_32x46.lef $(ASAP7)/lef/fakeram7_2048x39.lef
@@ -24,10 +37,12 @@ ci:
 ci-function:
 	$(MAKE) -j1 bench coverage mutants reset-check bench-sim
 
-# Every level is routed to GDS, and the checks on the placed levels then read the databases that
-# layout left behind.
+# Every level of both revisions is routed to GDS, and the checks on the placed levels then read
+# the databases that layout left behind. Revision B's netlists are revision A's, so only revision
+# A's are proved equal to the RTL here.
 ci-layout:
 	$(MAKE) -j1 layout route-check early equivalence floorplan-check PLACED_BY=layout
+	$(MAKE) -j1 layout route-check early floorplan-check PLACED_BY=layout REVISION=b
 
 # FUNCTION
 # The partitions are tested where they stand, by the top's testbench.
@@ -71,35 +86,44 @@ $(foreach part,$(PARTITIONS),abstract-$(part)): abstract-%: place-%
 
 # CONSTRAINTS AND TAPS ON THE PLACED LEVELS
 early: $(PLACED_BY)
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --early $$(pwd)/build/flow/$$level/results/asap7/$$level/base/3_place.def \
-	    --out $(CI_OUT)/$$level.early || exit 1; \
-	done
+	@$(foreach level,$(REVISION_LEVELS), \
+	  $(SIGNOFF) run $(call CONFIG,$(level)) --early $$(pwd)/$(call RESULTS,$(level))/3_place.def \
+	    --out $(CI_OUT)/$(notdir $(basename $(call CONFIG,$(level)))).early || exit 1;)
 
 # EQUIVALENCE OF THE LAST NETLIST OF EACH LEVEL
 equivalence: $(PLACED_BY)
 	@for level in $(LEVELS); do $(MAKE) equiv-$$level || exit 1; done
 
 # FLOORPLAN AND SCAN TARGETS
-floorplan-check: $(foreach level,$(LEVELS),floorplan-check-$(level))
+floorplan-check: $(foreach level,$(REVISION_LEVELS),floorplan-check-$(level))
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-check-$(level) picture-$(level))
 $(foreach level,$(LEVELS),floorplan-check-$(level)): floorplan-check-%: $(PLACED_BY)
-	CHECK_LEFS="$(call LEVEL_LEFS,$*)" CHECK_DEF=$(call RESULTS,$*)/3_place.def CHECK_PENDING=signoff/pending \
+	$(call CHECK_SETTINGS,$*) CHECK_LEFS="$(call LEVEL_LEFS,$*)" CHECK_DEF=$(call RESULTS,$*)/3_place.def CHECK_PENDING=signoff/pending \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 # ROUTER DRC AND FINAL SLACK
 # Reads the reports of the last layout run and builds nothing.
 .PHONY: route-check
 route-check:
-	python3 scripts/check_route.py $(LEVELS)
+	python3 scripts/check_route.py --reports build/flow/{level}/reports/asap7/{level}/$(call VARIANT,dsel_xbar) \
+	  $(REVISION_LEVELS)
 
 # LAYOUT PICTURES
+.PHONY: routed-pictures $(foreach level,$(LEVELS),routed-picture-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 
 $(foreach level,$(LEVELS),picture-$(level)): picture-%:
 	PICTURE_LEFS="$(call LEVEL_LEFS,$*)" PICTURE_DEF=$(call RESULTS,$*)/3_place.def \
 	  PICTURE_PNG=runs/$*_placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# The routed layouts of a revision, drawn smaller.
+ROUTED_PICTURE = runs/$(1)$(if $(filter revision_b,$(call VARIANT,$(1))),_b)_routed.png
+routed-pictures: $(foreach level,$(LEVELS),routed-picture-$(level))
+
+$(foreach level,$(LEVELS),routed-picture-$(level)): routed-picture-%:
+	PICTURE_LEFS="$(call LEVEL_LEFS,$*)" PICTURE_DEF=$(call RESULTS,$*)/6_final.def PICTURE_SIZE=1000 \
+	  PICTURE_PNG=$(call ROUTED_PICTURE,$*) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
 # FULL LAYOUT
 # The partitions go to GDS and write their views, one corner a session, before the top is built
@@ -117,20 +141,28 @@ $(foreach part,$(PARTITIONS),views-$(part)): views-%:
 	done
 
 # SIGN-OFF
-# Each level in turn, then the project's own checks across the levels. A level's verdict does not
-# stop the others, and the target fails if any of them failed.
-signoff: layout
-	@failed=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml || failed=1; \
+# Both revisions are built, then each level of each is signed off in turn, revision A first, so
+# that a top finds its partitions' runs, and the project's own checks follow for each revision. A
+# verdict does not stop the others, and the target fails if any of them failed.
+SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),signoff/$(level).toml) \
+  $(foreach level,$(REVISION_B_LEVELS),signoff/$(level)_b.toml)
+
+signoff:
+	$(MAKE) layout
+	$(MAKE) layout REVISION=b
+	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $$config || failed=1; \
 	done; \
 	$(MAKE) -k signoff-scripts reset-check || failed=1; \
+	$(MAKE) -k signoff-scripts REVISION=b || failed=1; \
+	$(MAKE) -k pin-compare pin-compare-bad || failed=1; \
 	exit $$failed
 
 # SIGN-OFF SCRIPTS
 # Checks that lie between the levels, run after the sign-off command. Before routing, make
 # placed-views and then signoff-scripts with SCRIPTS_STAGE=3_place SCRIPTS_VIEWS=$(PLACED_VIEWS)
 # SCRIPTS_CLOCKS=ideal; ir-sum then fails, since only a sign-off run measures the drop.
-SCRIPTS_OUT ?= build/signoff-scripts
+SCRIPTS_OUT ?= build/signoff-scripts/revision_$(REVISION)
 SCRIPTS_STAGE ?= 6_final
 SCRIPTS_VIEWS ?= build/signoff
 SCRIPTS_CLOCKS ?= propagated
@@ -140,23 +172,23 @@ PLACED_VIEWS := build/placed-views
 signoff-scripts: scan-shift flat-timing levels-summary ir-sum
 
 scan-shift:
-	python3 scripts/scan_shift.py --stage $(SCRIPTS_STAGE) --out $(SCRIPTS_OUT)/scan_shift
+	python3 scripts/scan_shift.py --revision $(REVISION) --stage $(SCRIPTS_STAGE) --out $(SCRIPTS_OUT)/scan_shift
 
 # One session for each corner and mode. All four run before the target fails.
 flat-timing:
 	@mkdir -p $(SCRIPTS_OUT)
 	@failed=0; for corner in SS FF; do for mode in func shift; do \
 	  log=$(SCRIPTS_OUT)/flat_timing_$${corner}_$$mode.log; \
-	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_VIEWS=$(SCRIPTS_VIEWS) FLAT_CLOCKS=$(SCRIPTS_CLOCKS) \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_VIEWS=$(SCRIPTS_VIEWS) FLAT_CLOCKS=$(SCRIPTS_CLOCKS) FLAT_REVISION=$(REVISION) \
 	    sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep -E "flat timing|^Error" $$log; \
 	done; done; exit $$failed
 
 levels-summary:
-	python3 scripts/levels_summary.py --stage $(SCRIPTS_STAGE)
+	python3 scripts/levels_summary.py --revision $(REVISION) --stage $(SCRIPTS_STAGE)
 
 ir-sum:
-	python3 scripts/ir_sum.py
+	python3 scripts/ir_sum.py --revision $(REVISION)
 
 placed-views:
 	@mkdir -p $(PLACED_VIEWS)

@@ -25,6 +25,37 @@ levels_summary.py       ``6_final.def`` of every level, the partitions' LEF   Py
 ir_sum.py               ``report.json`` of every level                        Python
 ======================  ====================================================  ==========================
 
+Revisions
+~~~~~~~~~
+
+The scripts check revision A unless told otherwise. The Python scripts take ``--revision a`` or
+``--revision b``, and the flat timing takes ``FLAT_REVISION=a`` or ``b`` from the environment.
+Any other value stops the script. ``make signoff-scripts REVISION=b`` passes the revision to all
+four. Revision B reads its own layout and sign-off run for the crossbar and the top, and revision
+A's for the lane.
+
+=============  ==============================  ==================================
+level          revision A (variant, run)       revision B (variant, run)
+=============  ==============================  ==================================
+dsel_lane      ``base``, ``dsel_lane``         ``base``, ``dsel_lane``
+dsel_xbar      ``base``, ``dsel_xbar``         ``revision_b``, ``dsel_xbar_b``
+tarifa_dsel    ``base``, ``tarifa_dsel``       ``revision_b``, ``tarifa_dsel_b``
+=============  ==============================  ==================================
+
+The variant is the folder under the flow's results, and the run is the folder under
+``build/signoff`` (or under ``FLAT_VIEWS``). ``--results`` and ``--signoff`` take a folder
+template in which ``{level}`` stands for the level, ``{variant}`` for its variant and ``{run}``
+for its run. The defaults are ``build/flow/{level}/results/asap7/{level}/{variant}`` and
+``build/signoff/{run}``. A template without ``{variant}`` or ``{run}`` still serves revision A,
+and revision B refuses it, because it would read revision A's files. Placed views of revision B
+must be written under the run names of the table. Without ``--out``, the scan shift writes to
+``build/scripts/scan_shift`` or ``build/scripts/scan_shift_b``.
+
+Each script looks for every input before it starts, and a missing one stops it with the file's
+name. Every result line names the revision, so a log shows which one passed. The two revisions
+share their netlists, so the chain counts are the same, and the outlines, the notch and the
+utilization are read from each level's layout.
+
 Scan shift
 ----------
 

@@ -10,6 +10,13 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ROUTED_SETUP_MARGIN)
 
+# HOLD ON THE ROUTED LAYOUT
+# Hold repair after the tree stops at a share of the instance count. At the top, where every
+# pixel and reference input needs hold buffers before its register, it stopped with 21 endpoints
+# left, and revision B's pix_valid register missed hold by 21.8 ps once routed. The last misses
+# get buffers here.
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+
 # Faster cells can break hold, and the repair then adds hold buffers, which need wires.
 detailed_placement
 global_route -end_incremental

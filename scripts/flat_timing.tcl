@@ -9,12 +9,30 @@ if {$corner ni {SS FF} || $mode ni {func shift}} {
   puts "FAIL flat timing: corner $corner and mode $mode, not SS or FF and func or shift"
   exit 1
 }
+
+# REVISION
+# Revision B has sign-off runs of its own for the crossbar and the top, and keeps the lane's run.
+set revision a
+if {[info exists ::env(FLAT_REVISION)]} {
+  set revision $::env(FLAT_REVISION)
+}
+if {$revision ni {a b}} {
+  puts "FAIL flat timing: FLAT_REVISION '$revision', not a or b"
+  exit 1
+}
+set runs [dict create dsel_lane dsel_lane dsel_xbar dsel_xbar tarifa_dsel tarifa_dsel]
+if {$revision eq "b"} {
+  dict set runs dsel_xbar dsel_xbar_b
+  dict set runs tarifa_dsel tarifa_dsel_b
+}
+set label "revision [string toupper $revision] $corner $mode"
+
 set inputs {}
 foreach level {dsel_lane dsel_xbar tarifa_dsel} {
   foreach view [list layout/final.v parasitics/$corner.spef] {
-    set path $views/$level/$view
+    set path $views/[dict get $runs $level]/$view
     if {![file exists $path]} {
-      puts "FAIL flat timing: no $path"
+      puts "FAIL flat timing $label: no $path"
       exit 1
     }
     dict set inputs $level $view $path
@@ -97,7 +115,7 @@ set first [lsearch -regexp $lines {^Found \d+ unannotated drivers}]
 set last [lsearch -regexp $lines {^Found \d+ partially unannotated drivers}]
 if {$first < 0 || $last < $first || ![regexp {Found (\d+) unannotated} [lindex $lines $first] -> unannotated] ||
     ![regexp {Found (\d+) partially} [lindex $lines $last] -> partial]} {
-  puts "FAIL flat timing: no parasitic annotation report"
+  puts "FAIL flat timing $label: no parasitic annotation report"
   exit 1
 }
 set missing {}
@@ -116,9 +134,9 @@ foreach name [lrange $lines [expr {$first + 1}] [expr {$last - 1}]] {
     lappend missing $name
   }
 }
-puts "flat timing $corner $mode: $unannotated drivers without parasitics, [llength $missing] of them loaded, $partial partly annotated"
+puts "flat timing $label: $unannotated drivers without parasitics, [llength $missing] of them loaded, $partial partly annotated"
 if {[llength $missing] > 0 || $partial > 0} {
-  puts "FAIL flat timing: [llength $missing] loaded nets without parasitics and $partial partly annotated,\
+  puts "FAIL flat timing $label: [llength $missing] loaded nets without parasitics and $partial partly annotated,\
     first [lrange $missing 0 4]"
   exit 1
 }
@@ -130,12 +148,12 @@ foreach {check side} {setup -max hold -min} {
   set total [total_negative_slack $side]
   # With no constrained path, the timer gives a slack near 1e30.
   if {![string is double -strict $worst] || ![string is double -strict $total] || abs($worst) > 1e20} {
-    puts "FAIL flat timing $corner $mode: no $check slack"
+    puts "FAIL flat timing $label: no $check slack"
     incr failures
     continue
   }
   set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
-  puts [format "%s flat timing %s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $corner $mode $check $worst $total]
+  puts [format "%s flat timing %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $label $check $worst $total]
   if {$worst < 0} {
     incr failures
     set delay [string range $side 1 end]

@@ -8,6 +8,8 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 TOP = "tarifa_dsel"
 PARTITIONS = ["dsel_lane", "dsel_xbar"]
+# Revision B's sign-off runs of the crossbar and the top. The lane's run serves both revisions.
+REVISION_B_RUNS = {"dsel_xbar": "dsel_xbar_b", "tarifa_dsel": "tarifa_dsel_b"}
 LIMIT_PCT = 3.0
 
 
@@ -16,18 +18,33 @@ def fail(message):
     sys.exit(1)
 
 
+def signoff_folder(level):
+    run = REVISION_B_RUNS.get(level, level) if arguments.revision == "b" else level
+    try:
+        return arguments.signoff.format(level=level, run=run)
+    except (KeyError, IndexError, ValueError) as error:
+        fail(f"--signoff {arguments.signoff}: {error!r}")
+
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--signoff", default="build/signoff/{level}")
+parser.add_argument("--revision", choices=["a", "b"], default="a")
+parser.add_argument("--signoff", default="build/signoff/{run}")
 arguments = parser.parse_args()
+revision = f"revision {arguments.revision.upper()}"
 os.chdir(ROOT)
+
+# A template without {run} would give revision B the sign-off runs of revision A.
+if arguments.revision == "b" and "{run}" not in arguments.signoff:
+    fail(f"--signoff {arguments.signoff} has no {{run}}, which revision B needs")
 
 # DROP OF EACH LEVEL
 # Each level's worst static drop per supply net, from the items drop/NET of its ir check.
-drops = {}
-for level in [TOP] + PARTITIONS:
-    path = os.path.join(arguments.signoff.format(level=level), "report.json")
+reports = {level: os.path.join(signoff_folder(level), "report.json") for level in [TOP] + PARTITIONS}
+for path in reports.values():
     if not os.path.isfile(path):
-        fail(f"no {path}")
+        fail(f"{revision}, no {path}")
+drops = {}
+for level, path in reports.items():
     with open(path) as stream:
         report = json.load(stream)
     check = report.get("checks", {}).get("ir")
@@ -49,6 +66,7 @@ for level in [TOP] + PARTITIONS:
 # A rail passes through the top and one partition, so the worse partition adds to the top.
 rails = sorted(set().union(*(drops[level] for level in drops)))
 failures = 0
+print(f"{revision}, " + ", ".join(f"{level} from {signoff_folder(level)}" for level in drops))
 print(f"{'rail':<8} {TOP:>12} " + " ".join(f"{part:>10}" for part in PARTITIONS) + f" {'sum':>7}")
 for rail in rails:
     missing = [level for level in drops if rail not in drops[level]]
@@ -63,5 +81,5 @@ for rail in rails:
         print(f"FAIL {rail}: {total:.3f}% over {LIMIT_PCT:.0f}%")
         failures += 1
 if failures > 0:
-    fail(f"{failures} of {len(rails)} rails failed")
-print(f"ir_sum: PASS every rail at most {LIMIT_PCT:.0f}%")
+    fail(f"FAIL {revision}, {failures} of {len(rails)} rails over {LIMIT_PCT:.0f}% or without a drop")
+print(f"ir_sum: PASS {revision}, every rail at most {LIMIT_PCT:.0f}%")

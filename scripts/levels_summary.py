@@ -10,6 +10,8 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 LEVELS = ["dsel_lane", "dsel_xbar", "tarifa_dsel"]
 PARTITIONS = ["dsel_lane", "dsel_xbar"]
 TOP = "tarifa_dsel"
+# Revision B lays out the crossbar and the top again and keeps the lane of revision A.
+REVISION_B_LEVELS = ["dsel_xbar", "tarifa_dsel"]
 SLVT_LIMIT = 35.0
 PLANNED_CELLS = 280000
 
@@ -17,6 +19,14 @@ PLANNED_CELLS = 280000
 def fail(message):
     print(f"levels_summary: {message}")
     sys.exit(1)
+
+
+def results_folder(level):
+    variant = "revision_b" if arguments.revision == "b" and level in REVISION_B_LEVELS else "base"
+    try:
+        return arguments.results.format(level=level, variant=variant)
+    except (KeyError, IndexError, ValueError) as error:
+        fail(f"--results {arguments.results}: {error!r}")
 
 
 def read_lef(path, masters):
@@ -64,19 +74,27 @@ def polygon_area(points):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/base")
+parser.add_argument("--revision", choices=["a", "b"], default="a")
+parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/{variant}")
 parser.add_argument("--stage", default="6_final")
 arguments = parser.parse_args()
+revision = f"revision {arguments.revision.upper()}"
 os.chdir(ROOT)
+
+# A template without {variant} would give revision B the layouts of revision A.
+if arguments.revision == "b" and "{variant}" not in arguments.results:
+    fail(f"--results {arguments.results} has no {{variant}}, which revision B needs")
 
 # LIBRARY VIEWS
 masters = {}
 lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += [os.path.join(PLATFORM, "lef", f"{name}.lef") for name in ["fakeregfile_128x64", "fakeregfile_32x46", "fakeram7_2048x39"]]
-lefs += [os.path.join(arguments.results.format(level=part), f"{part}.lef") for part in PARTITIONS]
-for path in lefs:
+lefs += [os.path.join(results_folder(part), f"{part}.lef") for part in PARTITIONS]
+layouts = {level: os.path.join(results_folder(level), f"{arguments.stage}.def") for level in LEVELS}
+for path in lefs + list(layouts.values()):
     if not os.path.isfile(path):
-        fail(f"no {path}")
+        fail(f"{revision}, no {path}")
+for path in lefs:
     read_lef(path, masters)
 
 # LEVELS
@@ -84,9 +102,7 @@ figures = {}
 top_blocks = []
 top_outline = []
 for level in LEVELS:
-    path = os.path.join(arguments.results.format(level=level), f"{arguments.stage}.def")
-    if not os.path.isfile(path):
-        fail(f"no {path}")
+    path = layouts[level]
     outline, components = read_def(path)
     cells = slvt = macros = 0
     cell_area = macro_area = 0.0
@@ -130,6 +146,7 @@ for part in PARTITIONS:
 # UTILIZATION
 # Cells, taps and macros over the core, which fills the die. At the top the partitions count as
 # macros, and the core is the L.
+print(f"{revision}, {arguments.stage}")
 print(f"{'level':<12} {'copies':>6} {'cells':>8} {'SLVT':>7} {'macros':>6} {'utilization':>11}  areas (um2)")
 for level in LEVELS:
     figure = figures[level]
@@ -194,5 +211,5 @@ print(f"widest channel: {widest[0]:.2f} um ({widest[1]})")
 
 # SLVT SHARE
 if share > SLVT_LIMIT:
-    fail(f"FAIL SLVT {share:.1f}% of {cells:,} cells, at most {SLVT_LIMIT:.0f}%")
-print(f"levels_summary: PASS SLVT {share:.1f}% of {cells:,} cells, at most {SLVT_LIMIT:.0f}%")
+    fail(f"FAIL {revision} SLVT {share:.1f}% of {cells:,} cells, at most {SLVT_LIMIT:.0f}%")
+print(f"levels_summary: PASS {revision} SLVT {share:.1f}% of {cells:,} cells, at most {SLVT_LIMIT:.0f}%")

@@ -14,6 +14,8 @@ LIBERTY = os.path.join(PLATFORM, "lib", "NLDM")
 LEVELS = ["dsel_lane", "dsel_xbar", "tarifa_dsel"]
 CHAINS = {"dsel_lane": 8, "dsel_xbar": 8, "tarifa_dsel": 44}
 PARTITIONS = {"tarifa_dsel": ["dsel_lane", "dsel_xbar"]}
+# Revision B lays out the crossbar and the top again and keeps the lane of revision A.
+REVISION_B_LEVELS = ["dsel_xbar", "tarifa_dsel"]
 MACROS = {
     "dsel_lane": ["fakeregfile_128x64", "fakeregfile_32x46"],
     "dsel_xbar": ["fakeregfile_128x64"],
@@ -32,6 +34,10 @@ def fail(message):
     sys.exit(1)
 
 
+def variant(level):
+    return "revision_b" if arguments.revision == "b" and level in REVISION_B_LEVELS else "base"
+
+
 def run(command, log, cwd=None, env=None):
     with open(log, "w") as stream:
         result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd, env=env)
@@ -42,13 +48,43 @@ def run(command, log, cwd=None, env=None):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/base")
+parser.add_argument("--revision", choices=["a", "b"], default="a")
+parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/{variant}")
 parser.add_argument("--stage", default="6_final")
-parser.add_argument("--out", default="build/scripts/scan_shift")
+parser.add_argument("--out")
 parser.add_argument("--seed", type=int, default=1)
 arguments = parser.parse_args()
+revision = f"revision {arguments.revision.upper()}"
 os.chdir(ROOT)
-out = os.path.abspath(arguments.out)
+
+
+def results_folder(level):
+    try:
+        return arguments.results.format(level=level, variant=variant(level))
+    except (KeyError, IndexError, ValueError) as error:
+        fail(f"--results {arguments.results}: {error!r}")
+
+
+# INPUTS
+# Every level's layout is looked for before any work, so that a missing one stops the run at once.
+# A template without {variant} would give revision B the layouts of revision A.
+if arguments.revision == "b" and "{variant}" not in arguments.results:
+    fail(f"--results {arguments.results} has no {{variant}}, which revision B needs")
+platform_lefs = [os.path.join(PLATFORM, "lef", name) for name in [
+    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeregfile_32x46.lef",
+    "fakeram7_2048x39.lef"]]
+layouts, level_lefs = {}, {}
+for level in LEVELS:
+    layouts[level] = os.path.join(results_folder(level), f"{arguments.stage}.def")
+    level_lefs[level] = platform_lefs + [os.path.join(results_folder(part), f"{part}.lef")
+                                         for part in PARTITIONS.get(level, [])]
+    for path in [layouts[level]] + level_lefs[level]:
+        if not os.path.isfile(path):
+            fail(f"{revision}, {level}: no {path}")
+
+default_out = "build/scripts/scan_shift" + ("_b" if arguments.revision == "b" else "")
+out = os.path.abspath(arguments.out or default_out)
 os.makedirs(out, exist_ok=True)
 for tool in ["openroad", "yosys", "verilator"]:
     if shutil.which(tool) is None:
@@ -60,22 +96,13 @@ cells = os.path.join(out, "cells.v")
 reads = " ".join(f"read_liberty -ignore_miss_func {os.path.join(LIBERTY, name)};" for name in CELL_LIBS)
 run(["yosys", "-q", "-p", f"{reads} write_verilog -noattr {cells}"], os.path.join(out, "cells.log"))
 
-platform_lefs = [os.path.join(PLATFORM, "lef", name) for name in [
-    "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-    "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef", "fakeregfile_32x46.lef",
-    "fakeram7_2048x39.lef"]]
-
 failures = 0
 for level in LEVELS:
     folder = os.path.join(out, level)
     os.makedirs(folder, exist_ok=True)
-    results = arguments.results.format(level=level)
-    layout = os.path.join(results, f"{arguments.stage}.def")
+    layout = layouts[level]
     partitions = PARTITIONS.get(level, [])
-    lefs = platform_lefs + [os.path.join(arguments.results.format(level=part), f"{part}.lef") for part in partitions]
-    for path in [layout] + lefs:
-        if not os.path.isfile(path):
-            fail(f"{level}: no {path}")
+    lefs = level_lefs[level]
 
     # NETLIST AND CHAINS FROM THE LAYOUT
     netlist = os.path.join(folder, "netlist.v")
@@ -132,7 +159,7 @@ for level in LEVELS:
     sources += [os.path.join(out, part, "netlist.v") for part in partitions] + [netlist]
     defines = [f"-DSCAN_TOP={level}", f"-DSCAN_CHAINS={CHAINS[level]}"]
     shutil.rmtree(os.path.join(folder, "obj"), ignore_errors=True)
-    print(f"scan_shift: {level}, {CHAINS[level]} chains of {arguments.stage}, building the simulation")
+    print(f"scan_shift: {level} of {revision}, {CHAINS[level]} chains of {layout}, building the simulation")
     run(["verilator", "--binary", "--timing", "-j", "4", "--x-initial", "unique", "--x-assign", "unique",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", f"-I{folder}", "--top-module", "scan_shift_tb", "-Mdir", "obj"]
         + defines + sources,
@@ -154,5 +181,5 @@ for level in LEVELS:
         print(f"scan_shift: {level} passed")
 
 if failures > 0:
-    fail(f"{failures} of {len(LEVELS)} levels failed")
-print(f"scan_shift: every chain of {', '.join(LEVELS)} shifts")
+    fail(f"{revision}, {failures} of {len(LEVELS)} levels failed")
+print(f"scan_shift: {revision}, every chain of {', '.join(LEVELS)} shifts")
