@@ -170,3 +170,70 @@ Second review
      - After a core reset the top ignores every pixel word until one carries
        ``pix_swath``; the idle time is measured up to that word.
      - ``+test=core_reset``.
+
+Review after the first full pass
+--------------------------------
+
+The first full pass gave lanes at 42.7% against 63%. A reading of the revised outline found R13
+to R19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R13
+     - serious
+     - The lanes synthesized at 43% of the planned cells, and with the map in
+       the lower arm ``H`` is at least 286 um, so the lanes fill the west
+       two-thirds at 41% to 47% against 63% beside a crossbar at 52%.
+     - The map stands upright beside the lanes' east ends, its east edge on
+       the notch's west edge; ``H`` of 180 um, lanes of 285.3 x 36.7 um with
+       one row of macros, crossbar of 147.0 x 102.9 um.
+     - Floorplan check on the placed levels (lanes 62.0%, crossbar 51.8%,
+       widest channel 9.93 um) and the die-area goals at sign-off (lane
+       10,476 um2, crossbar 15,126 um2); attempts L15 to L19 in the outline
+       record.
+   * - R14
+     - serious
+     - The crossbar's west edge is 103 um. Results (92.2 um at 2.5 M4 tracks
+       a pin), sidebands (4.2 um), register bus (9.8 um) and scan, clock and
+       reset (2.4 um) need 108.6 um.
+     - Register bus, scan, clock and reset on the crossbar's south edge;
+       results and sidebands on the west edge.
+     - Crossbar X10 routes with no violation; revision B pin comparison.
+   * - R15
+     - minor
+     - Results cannot cross the map eastward on M5, which runs north and
+       south; only M6 does, about 905 signals on 1,609 tracks below the notch.
+     - Descent on M5 and M7, crossing on M6. The top's M6 straps stay over
+       the map, since global routing found room beside them.
+     - Top T19 global route (4 edges over) and router DRC (0).
+   * - R16
+     - minor
+     - With the map in MY or R180, 33 of its pins lie above the crossbar,
+       against the notch's edge, with no channel to reach them.
+     - Map in R0, pins west, its logic in the channel to its west.
+     - Macro orientation check in the floorplan check.
+   * - R17
+     - minor
+     - The variant of lanes at 61% beside a crossbar at 54% does not close at
+       ``H`` of 180 um.
+     - Variant stated with ``H`` of about 183 um.
+     - Outline equations in the floorplan notes.
+   * - R18
+     - minor
+     - Two rows of six crossbar macros cannot turn their pins, on a vertical
+       long edge, toward a horizontal middle band.
+     - Four columns of three, 102.7 um in 102.87 um, paired face to face.
+     - Crossbar placement X10 and the macro orientation check.
+   * - R19
+     - minor
+     - The first floorplan section of the plan still described the old
+       outline.
+     - Marked as replaced where they differ.
+     - None needed.

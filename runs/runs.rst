@@ -13,7 +13,9 @@ named in the last column tells what changed. L8 to L14, X6 to X9 and T7 to T17 w
 the RTL of ``3907fdb``; their scripts are those of ``7c166c6`` but for the changes that their
 record names. T11 to T17 have the crosstalk buffering off. X7 repeats X5 exactly. L14, X9 and
 T17 are the layouts of ``aa76c16``, whose final reports time the func mode alone (scan_en and
-test_mode held at 0); the earlier rows' WNS of the top lies on scan_en.
+test_mode held at 0); the earlier rows' WNS of the top lies on scan_en. L15 to L19, X10, T18
+and T19 are on the outline with the map beside the lanes (outline record); L15 to L17 give the
+WNS after placement. X11, X12 and T22 to T25 are revision B (revision B record).
 
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 run    date        level     stage reached    WNS (ps)    TNS (ps)    hold (ps)  overflow                        DRC        area (um2)      record
@@ -62,6 +64,22 @@ T14    2026-12-25  top       GDS              -167.5      -6,400.3    +9.2      
 T15    2026-12-25  top       GDS              -225.5      -8,686.7    +9.5       --                              0          --              top_rebuild_a
 T16    2026-12-25  top       GDS, sign-off    -153.8      -5,493.2    +12.4      7 tracks, free tracks           0          82,297 (76%)    top_rebuild_a
 T17    2026-12-25  top       GDS, sign-off    +0.6        0           +12.5      7 tracks, free tracks           0          82,297 (76%)    top_rebuild_a
+L15    2026-12-25  lane      global route     +22.8       0           --         16,034 edges                    --         --              outline_a
+L16    2026-12-25  lane      global route     +24.8       0           --         28,076 edges                    --         --              outline_a
+L17    2026-12-25  lane      detailed route   +14.0       0           --         1,935 edges                     1,186      --              outline_a
+L18    2026-12-25  lane      GDS              +13.1       0           +6.3       144 edges                       2          --              outline_a
+L19    2026-12-25  lane      GDS, sign-off    +23.8       0           +11.2      106 edges                       0          7,018 (67%)     outline_a
+X10    2026-12-25  crossbar  GDS, sign-off    +24.9       0           +10.1      1,623 edges                     0          8,403 (56%)     outline_a
+T18    2026-12-25  top       placement        +4.5        0           --         --                              --         --              outline_a
+T19    2026-12-25  top       GDS              +18.2       0           +7.5       4 edges                         0          62,796 (73%)    outline_a
+T20    2026-12-25  top       GDS, sign-off    +11.8       0           +15.8      --                              0          --              outline_a
+T21    2026-12-25  top       GDS, sign-off    +9.3        0           +14.8      12 edges                        0          62,813 (73%)    outline_a
+X11    2026-12-25  crossbar  GDS              +7.5        0           +12.7      2,346 edges                     0          --              revision_b
+X12    2026-12-25  crossbar  GDS, sign-off    +10.7       0           +12.3      2,209 edges                     0          8,383 (61%)     revision_b
+T22    2026-12-25  top       GDS              +1.8        0           -21.8      4 edges                         0          --              revision_b
+T23    2026-12-25  top       GDS              +1.8        0           +13.0      --                              0          --              revision_b
+T24    2026-12-25  top       GDS              +2.9        0           +19.7      --                              0          --              revision_b
+T25    2026-12-25  top       GDS, sign-off    +7.2        0           +17.7      0 edges                         0          61,392 (73%)    revision_b
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
 T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so

@@ -1,32 +1,46 @@
 name,figure,value
 dsel_lane,bench_gpixel_per_s,43.202
 dsel_lane,bench_latency_cycles,144
-dsel_lane,cell_area_um2,4814.45
-dsel_lane,core_area_um2,15277.8
-dsel_lane,die_area_um2,15277.8
+dsel_lane,cell_area_um2,4649.42
+dsel_lane,core_area_um2,10475.6
+dsel_lane,die_area_um2,10475.6
 dsel_lane,excepted_endpoints,0
 dsel_lane,exceptions,2
-dsel_lane,hold_slack_ns,0.006565
+dsel_lane,hold_slack_ns,0.012688
 dsel_lane,period_ns,0.7407
-dsel_lane,power_mw,108.014
-dsel_lane,setup_slack_ns,0.028678
+dsel_lane,power_mw,107.868
+dsel_lane,setup_slack_ns,0.028437
 dsel_lane,synth_cells,24815
 dsel_lane,timed_endpoints,23454
-dsel_lane,wire_length_um,207806
+dsel_lane,wire_length_um,212629
 dsel_xbar,bench_gpixel_per_s,43.202
 dsel_xbar,bench_latency_cycles,144
-dsel_xbar,cell_area_um2,4989.09
-dsel_xbar,core_area_um2,15418.9
-dsel_xbar,die_area_um2,15418.9
+dsel_xbar,cell_area_um2,4910.44
+dsel_xbar,core_area_um2,15126.2
+dsel_xbar,die_area_um2,15126.2
 dsel_xbar,excepted_endpoints,0
 dsel_xbar,exceptions,2
-dsel_xbar,hold_slack_ns,0.012939
+dsel_xbar,hold_slack_ns,0.009986
 dsel_xbar,period_ns,0.7407
-dsel_xbar,power_mw,115.731
-dsel_xbar,setup_slack_ns,0.014846
+dsel_xbar,power_mw,116.197
+dsel_xbar,setup_slack_ns,0.025194
 dsel_xbar,synth_cells,20010
 dsel_xbar,timed_endpoints,32196
-dsel_xbar,wire_length_um,299595
+dsel_xbar,wire_length_um,324769
+dsel_xbar_b,bench_gpixel_per_s,43.202
+dsel_xbar_b,bench_latency_cycles,144
+dsel_xbar_b,cell_area_um2,4889.74
+dsel_xbar_b,core_area_um2,13704.1
+dsel_xbar_b,die_area_um2,13704.1
+dsel_xbar_b,excepted_endpoints,0
+dsel_xbar_b,exceptions,2
+dsel_xbar_b,hold_slack_ns,0.012351
+dsel_xbar_b,period_ns,0.7407
+dsel_xbar_b,power_mw,115.63
+dsel_xbar_b,setup_slack_ns,0.015794
+dsel_xbar_b,synth_cells,20010
+dsel_xbar_b,timed_endpoints,32196
+dsel_xbar_b,wire_length_um,310027
 tarifa_dsel,bench_gpixel_per_s,43.202
 tarifa_dsel,bench_latency_cycles,144
 tarifa_dsel,cell_area_um2,2174.67

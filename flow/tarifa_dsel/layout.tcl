@@ -6,7 +6,7 @@ proc top_layout {} {
   set west_channel 6.0
   set south_channel 5.0
   set north_channel 5.0
-  set east_channel 5.0
+  set east_channel 3.15
 
   lassign [die_box] die_x0 die_y0 die_x1 die_y1
   set db [ord::get_db]
@@ -47,7 +47,8 @@ proc top_layout {} {
 
   # CROSSBAR
   # The lower arm's east third, from the south channel up to the notch, one channel inside the
-  # die's east edge.
+  # die's east edge. The east channel is 3.15 um rather than 5, so that the crossbar's supply
+  # point lies on the same phase of the M7 straps as the lanes' (pdn.tcl).
   set xbar_x [snap [expr {$die_x1 - $east_channel - $xbar_width}] 0.144]
   set xbar_y [snap_up [expr {$die_y0 + $south_channel}] 0.048]
 

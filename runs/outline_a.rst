@@ -1,0 +1,128 @@
+Outline with the map beside the lanes
+=====================================
+
+Revision A's first full pass put the map in the lower arm, which held the die at 286 um and left
+the lanes at 42.7% against the specification's 63%. The map now stands upright beside the lanes'
+east ends, its east edge on the notch's west edge, so that the map sets the height. The outline
+equations are in the floorplan notes. All runs are on the RTL of ``3907fdb`` at 740.7 ps.
+
+Outline
+-------
+
+From the placed areas of the first full pass (lane 6,595 um2, crossbar 7,829 um2 with their
+macros), the equations give a die of 479.808 x 180 um and an L of 74,847 um2 (93,745 before):
+
+==========  =====================  ==========================  =============
+block       size (um)              origin in top (um)          placed
+==========  =====================  ==========================  =============
+lane        285.282 x 36.72        6.048, from south           62.0%
+crossbar    147.042 x 102.87       329.616, 4.992              51.8%
+map         20.33 x 166.6          299.36, 4.992               --
+==========  =====================  ==========================  =============
+
+Channels are 6.05 um at the west edge, 5.0 at the south and north, 7.71 between lanes, 8.03
+between the lanes and the map, 9.93 between the map and the crossbar, 8.4 over the map and 3.15
+at the crossbar's east edge (8.05 and 5.02 until T21 moved the crossbar east). The crossbar and the top placed and routed on this outline at the
+first attempt. The lane took three arrangements of its macros.
+
+Attempt 1: one row packed at the west end (L15)
+-----------------------------------------------
+
+The twelve files stood in one row along the north edge from x = 10 to 130 um, the 32x46 files
+stacked in pairs, with the reference pins on the south edge under the row. The lane placed at
+62.1% with +22.8 ps, and global routing failed::
+
+    M6   162175   124605   76.83%   6 / 0 / 10740
+    Total 1065766  437118  41.01%  21 / 7 / 16034
+    [WARNING GRT-1285] 575 nets must cross the edge of the area from (0.0, 0.0) to (96.3, 36.7)
+    um, but at these settings the router counts 410 tracks across it
+
+A lane of 36.7 um holds 33.6 um files, so only M6 and a 3 um strip beneath them cross a file.
+The delay lines' and live lines' read data, the alignment buffer's data both ways and the pixels
+(about 620 nets) had to pass the row to reach the logic east of it. The worst spot (300%) lay
+under the previous reference line, where the reference pins entered the strip.
+
+Attempt 2: columns spread along the lane (L16)
+----------------------------------------------
+
+The ten columns stood evenly from 12 to 241 um, every one with its pins east towards a gap of
+logic of its own, and the reference pins moved east of x = 150 um. It placed at 62.6% with
++24.8 ps, and global routing was worse: 28,076 edges over, 17,265 on M6, and 1,481 nets across
+the middle of the lane on 833 tracks. Logic spread between walls of files sent every detector's
+wires across several of them.
+
+Attempt 3: delay lines at the west, the rest among the logic (L17 to L19)
+-------------------------------------------------------------------------
+
+Only the tall files that serve the pixel side, the four delay line halves, stand at the west end,
+in two back-to-back pairs around a 10 um channel, so that their last half faces the logic. The
+alignment buffer's halves face each other across a 10 um channel among the logic at 122 um, west
+of the reference pins, and the six 32x46 files stand singly along the north edge, with 20 um of
+full routing beneath each. The lane also holds back less of M4 to M6 at global route (0.15,
+0.1 and 0.1 of a layer), as the top does, since M6 alone crosses the files.
+
+* L17 had the alignment buffer beside the delay lines. Global route ended with 1,935 edges over,
+  but detailed routing stopped with 1,186 violations, most of them shorts on M6 and "more nets
+  than tracks" in the strip under the alignment buffer at x = 65 um, where its data ran east.
+* L18, with the alignment buffer among the logic: global route 144 edges over (113 on M6),
+  placement +32.4 ps. Detailed routing left two shorts on the clock pin, which stood over the
+  alignment buffer, since the pins are placed before the macros.
+* L19 puts the clock pin in the gap east of the alignment buffer (x = 157 um) and routes with no
+  violation: setup +23.8 ps, hold +11.2 ps, global route 106 edges over, 7,018 um2 (67%) after
+  routing.
+
+================================  =========  ==========  ============  ===========  ==========
+run                               placed     placement   global route  router DRC   final WNS
+================================  =========  ==========  ============  ===========  ==========
+L15, one packed row               62.1%      +22.8 ps    16,034 over   --           --
+L16, columns spread               62.6%      +24.8 ps    28,076 over   --           --
+L17, tall files packed            62.0%      +14.0 ps    1,935 over    1,186        --
+L18, alignment among logic        62.0%      +32.4 ps    144 over      2            +13.1 ps
+L19, clock pin in a gap           62.0%      --            106 over      0            +23.8 ps
+================================  =========  ==========  ============  ===========  ==========
+
+Crossbar (X10)
+--------------
+
+Its twelve buffers keep four columns of three, 102.7 um tall in 102.87 um, now paired face to
+face (MY, R0, MY, R0 from the west) around 12 um channels, with the steering logic in the 74 um
+between the pairs. The 812 result and sideband pins take the whole west edge at 2.6 M4 tracks a
+pin, and the register bus, clock, reset and scan face the south channel between 48 and 90 um.
+It placed at 51.8% with +99.1 ps and routed with no violation: setup +24.9 ps, hold +10.1 ps.
+Global route ended 1,623 edges over, 1,588 of them on M6 at the back of the third column, where
+the results cross the eastern pair; detailed routing cleared them.
+
+Top (T18, T19)
+--------------
+
+T18 placed the top on attempt 1's placed abstracts (+4.5 ps). T19 is the top on L19 and X10's
+routed views. Global route ended with 4 edges over on M6, the tightest spot (119%) at the map's
+east edge beside the crossbar's north-west corner. The flow's worst path at global route runs
+from ``scan_en`` into the register port's clock gates (-265.4 ps), which sign-off holds by case
+analysis; with the func mode's constraints the worst setup slack is +1.0 ps (``u_west``'s input
+registers) and the worst hold slack +24.2 ps. The reference and pixel input registers are
+clocked at 555 ps against the top's mean arrival of 548 ps, so the tree step moves none of them.
+
+Hold and supply at the top (T20, T21)
+-------------------------------------
+
+Every pixel and reference input needs hold buffers before its input register, since the top's
+tree reaches its registers 540 to 610 ps after the clock pin and 5% OCV spreads early and late
+arrivals by some 70 ps. Hold repair after the tree stopped at its limit of 3,016 buffers with one
+endpoint left at the top, and revision B's ``pix_valid`` register missed hold by 21.8 ps once
+routed. Raising the limit to 40% of the instances took 6,029 buffers and still stopped short of
+the 25 ps margin. The routed layout now gets hold buffers for the last misses (5 ps margin) before
+its threshold swaps are routed; T20 took 56 of them and ended at +11.8 ps setup and +15.8 ps hold.
+
+T20's sign-off passed every check up to ``ir`` and failed there::
+
+    FAIL  ir           1 of 2 items passed, 1160 s
+            fail drop/VSS: 2.1214 % (at most 2), 14.8 mV at u_lane0 (143.919, 159.324)
+
+Sign-off takes a partition's whole current at one point of each net, at x = 143.9 um in every lane
+and at the crossbar's middle. The lanes' VSS point stood 1.57 um from the nearest VSS strap on M7
+and dropped 14.85 mV, their VDD point 0.88 um from its strap and 6.4 mV, and the crossbar's VSS
+point 0.28 um from its strap and 2.7 mV. The M7 straps now pair up around the lanes' point (offset
+3.183 um, 0.34 um from each net), and the crossbar moves 1.872 um east, to an east channel of
+3.15 um, so that its point lies on the same phase of the 5.4 um pitch. T21 is that layout: global
+route 12 edges over, setup +9.3 ps, hold +14.8 ps, no router violation.
