@@ -66,8 +66,8 @@ outline             size (um)                  origin in top (um)   utilization
 die (bounding box)  479.808 x 180              0, 0                 see the summary
 notch               159.984 x 72               319.824, 108
 lane                285.282 x 36.72            6.048, from south    62.0% placed
-crossbar            147.042 x 102.87           329.616, 4.992       51.8% placed
-map                 20.33 x 166.6              299.36, 4.992
+crossbar            147.042 x 102.87           329.616, 5.04        51.8% placed
+map                 20.33 x 166.6              299.36, 5.04
 ==================  =========================  ===================  ===============
 
 The L covers 74,847 um2 (93,745 um2 on the first outline). The lanes sit at y = 4.992, 49.392,

@@ -28,7 +28,7 @@ lanes' east ends, against the notch's west edge.
 The block's origin is the south-west corner of its die. It was laid out and signed off as drawn
 (R0) only.
 
-.. Figures from flow/tarifa_dsel at commit 2dc51ee; rerun when the outline changes.
+.. Figures from flow/tarifa_dsel at commit d923e0b; rerun when the outline changes.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ The block's origin is the south-west corner of its die. It was laid out and sign
    * - lane origins, ``u_lane0`` to ``u_lane3``
      - x = 6.048; y = 138.24, 93.84, 49.392, 4.992
    * - crossbar
-     - 147.042 x 102.87 at (327.744, 5.04)
+     - 147.042 x 102.87 at (329.616, 5.04)
    * - region map
      - 20.33 x 166.6 at (299.36, 5.04)
    * - west pins, band ``n`` of ``pix_data``
@@ -66,9 +66,9 @@ The block's origin is the south-west corner of its die. It was laid out and sign
    * - north pins, register port, host clock and reset, chains 32 to 43
      - x = 219.824 to 317.824
    * - M7 supply straps
-     - width 0.544, VDD to VSS spacing 0.128, pitch 5.4, offset 1.945
+     - width 0.544, VDD to VSS spacing 0.128, pitch 5.4, offset 3.183
    * - revision B strip, from the lower arm's east edge
-     - width set by the crossbar's utilization of 57%
+     - 13.824, which leaves a die of 465.984 x 180 and a crossbar of 133.218 x 102.87
 
 Pins
 ----

@@ -227,10 +227,12 @@ if {[info exists ::env(BLOCK_VIEW_LATENCIES)]} {
   }
 }
 # INPUT REGISTERS
-# The input budgets count from the mean arrival, but the tree builder clocked the reference
-# registers along the south edge 78 ps before it, which flat timing missed by 0.4 ps. The
-# registers that INPUT_REGISTER_PORTS reach move off their leaf onto a buffer chain of their own,
-# one chain a leaf, until their mean arrival meets the mean of all registers at the slow corner.
+# The input budgets count from the mean arrival, but the tree builder clocked some of the
+# registers behind the inputs well before it: the reference registers along the south edge 78 ps
+# early (flat timing missed by 0.4 ps), and pix_swath's region register 68 ps early (setup missed
+# by 52.7 ps). On each leaf, the registers that INPUT_REGISTER_PORTS reach and that are clocked
+# more than 10 ps early move onto a buffer chain of their own, until their mean arrival meets the
+# mean of all registers at the slow corner.
 proc pins_mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -256,22 +258,28 @@ if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne
   set moved 0
   set found 0
   dict for {leaf_name iterms} $by_leaf {
-    set iterms [lsort -unique $iterms]
-    incr found [llength $iterms]
-    set pins [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    set before [pins_mean_arrival $pins]
-    if {$target - $before < 10.0} {
+    set early {}
+    foreach iterm [lsort -unique $iterms] {
+      incr found
+      set pin [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+      if {[clock_pin_arrival $pin] < $target - 10.0} {
+        lappend early $iterm
+      }
+    }
+    if {[llength $early] == 0} {
       continue
     }
+    set pins [lmap iterm $early {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    set before [pins_mean_arrival $pins]
     set x 0
     set y 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach iterm $early {
+      lassign [$iterm getAvgXY] found_xy pin_x pin_y
       incr x $pin_x
       incr y $pin_y
     }
-    set x [expr {$x / [llength $iterms]}]
-    set y [expr {$y / [llength $iterms]}]
+    set x [expr {$x / [llength $early]}]
+    set y [expr {$y / [llength $early]}]
     set feed [$block findNet $leaf_name]
     set arrival $before
     set step 20.0
@@ -283,7 +291,7 @@ if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne
       $delayed setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $delayed
-      foreach iterm $iterms {
+      foreach iterm $early {
         $iterm disconnect
         $iterm connect $delayed
       }
@@ -296,8 +304,8 @@ if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne
       set arrival $next
       incr count
     }
-    incr moved [llength $iterms]
-    utl::info FLW 936 "$leaf_name: [llength $iterms] input registers behind $count buffers, clock at [format %.1f $before] now [format %.1f $arrival], target [format %.1f $target]"
+    incr moved [llength $early]
+    utl::info FLW 936 "$leaf_name: [llength $early] input registers behind $count buffers, clock at [format %.1f $before] now [format %.1f $arrival], target [format %.1f $target]"
   }
   utl::info FLW 937 "$moved of $found input registers moved onto delay buffers, towards the mean arrival of [format %.1f $target]"
 }

@@ -1,14 +1,66 @@
-# THRESHOLD SWAP ON THE ROUTED LAYOUT
-# A cell keeps its footprint and pins across threshold voltages, so a swap needs no new wire.
-# Paths that met at global route and miss on the routed wires get faster cells here, timed on
-# the extracted wires. The top's last setup miss at sign-off (3.0 ps) was such a path.
+# ECO ON THE ROUTED LAYOUT
+# Paths that met at global route and miss on the routed wires are mended here, timed on the
+# extracted wires, and the router then connects what changed. A threshold swap keeps the cell's
+# footprint and needs no new wire. The top's last setup miss at sign-off (3.0 ps) was such a path.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route.spef
 read_spef $::env(RESULTS_DIR)/5_2_route.spef
 set_propagated_clock [all_clocks]
 
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin $::env(ROUTED_SETUP_MARGIN)
+
+# INPUT REGISTERS CLOCKED EARLY
+# A register behind the inputs that misses setup and is clocked more than 10 ps before the mean
+# arrival, which its input budget counts from, gets delay buffers on its own clock pin, about
+# 15 ps each at the slow corner, to some 15 ps past the mean. After routing, pix_swath's region
+# register in revision B was clocked 28 ps early, against 5 ps late after the tree, and missed
+# setup by 52.7 ps; two buffers left it at -7.0 ps.
+if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set target [mean_clock_arrival clk slow]
+  foreach endpoint [get_fanout -from [get_ports $::env(INPUT_REGISTER_PORTS)] -endpoints_only -flat] {
+    if {[get_property $endpoint slack_max] >= 0} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [$endpoint instance]]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene slow [get_pins [$inst getName]/CLK]}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      utl::error FLW 938 "no clock arrival at [$inst getName]/CLK"
+    }
+    set deficit [expr {$target - ($early + $late) / 2}]
+    set count [expr {min(4, int(ceil(($deficit + 15.0) / 15.0)))}]
+    if {$deficit < 10.0 || $count < 1} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set feed [$clock_pin getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      set name [string map {. _ [ _ ] _ \\ {} $ _} [$inst getName]]_clock_delay$index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+      set delayed [odb::dbNet_create $block ${name}_net]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $delayed
+    }
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    utl::info FLW 939 "[$inst getName]: $count clock delay buffers for [format %.1f $deficit] ps before the mean arrival"
+  }
+}
+
+# THRESHOLD SWAPS AND SIZES
+# The top's scan_out[34] kept -2.5 ps after the threshold swaps alone.
+repair_timing -setup -sequence vt_swap,sizeup -setup_margin $::env(ROUTED_SETUP_MARGIN)
 
 # HOLD ON THE ROUTED LAYOUT
 # Hold repair after the tree stops at a share of the instance count. At the top, where every

@@ -16,8 +16,8 @@ macros), the equations give a die of 479.808 x 180 um and an L of 74,847 um2 (93
 block       size (um)              origin in top (um)          placed
 ==========  =====================  ==========================  =============
 lane        285.282 x 36.72        6.048, from south           62.0%
-crossbar    147.042 x 102.87       329.616, 4.992              51.8%
-map         20.33 x 166.6          299.36, 4.992               --
+crossbar    147.042 x 102.87       329.616, 5.04               51.8%
+map         20.33 x 166.6          299.36, 5.04                --
 ==========  =====================  ==========================  =============
 
 Channels are 6.05 um at the west edge, 5.0 at the south and north, 7.71 between lanes, 8.03

@@ -25,7 +25,7 @@ crossbar    147.042 x 102.87        133.218 x 102.87    57.2%
 top         479.808 x 180, L        465.984 x 180, L    --
 ==========  ======================  ==================  ===========
 
-The crossbar's origin (329.616, 4.992), the notch (319.824, 108), the lanes and the map stay
+The crossbar's origin (329.616, 5.04), the notch (319.824, 108), the lanes and the map stay
 where revision A has them. The L covers 73,354 um2.
 
 Runs
