@@ -555,9 +555,10 @@ if {$design eq "tarifa_dsel"} {
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through the SI pins, across any buffers that repair
 # put in, to its scan_out port.
+# Repair puts clock inverters (CKINVDC) on data nets too.
 proc buffer_output {inst} {
   set master [$inst getMaster]
-  if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+  if {![regexp {^(BUF|INV|HB|CKINVDC)} [$master getName]]} {
     return ""
   }
   foreach iterm [$inst getITerms] {
