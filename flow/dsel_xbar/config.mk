@@ -10,12 +10,12 @@ export DIE_AREA  = 0 0 147.042 102.87
 export CORE_AREA = 0 0 147.042 102.87
 
 # REVISION B
-# The defect-record writer takes a strip of 13.824 um from the lower arm's east edge, which brings
+# The defect-record writer takes a strip of 13.536 um from the lower arm's east edge, which brings
 # the crossbar to 57% utilization. The west and south edges and their pins stay where they are.
 ifeq ($(REVISION),b)
 export FLOW_VARIANT = revision_b
-export DIE_AREA  = 0 0 133.218 102.87
-export CORE_AREA = 0 0 133.218 102.87
+export DIE_AREA  = 0 0 133.488 102.87
+export CORE_AREA = 0 0 133.488 102.87
 endif
 
 # FLOORPLAN

@@ -24,14 +24,14 @@ export DIE_AREA  = 0 0 479.808 0 479.808 108.0 319.824 108.0 319.824 180.0 0 180
 export CORE_AREA = 0 0 479.808 0 479.808 107.46 319.824 107.46 319.824 180.0 0 180.0
 
 # REVISION B
-# The lower arm's east edge moves west by the defect-record writer's strip of 13.824 um, and the
-# crossbar's revision B layout takes the lower arm. The lanes are revision A's. With a strip of
-# 13.5 um the new edge cut through a VSS strap on M7, which the grid then moved 2.2 um west, off
-# its pitch; at 13.824 um the edge falls between straps, and every strap west of it stays as it is.
+# The lower arm's east edge moves west by the defect-record writer's strip of 13.536 um, and the
+# crossbar's revision B layout takes the lower arm. The lanes are revision A's. The new edge must
+# fall in a gap between two pairs of M7 straps: where it cut through a strap, the grid moved that
+# pair off its pitch, and the top's supply pins no longer matched revision A's.
 ifeq ($(REVISION),b)
 export FLOW_VARIANT = revision_b
-export DIE_AREA  = 0 0 465.984 0 465.984 108.0 319.824 108.0 319.824 180.0 0 180.0
-export CORE_AREA = 0 0 465.984 0 465.984 107.46 319.824 107.46 319.824 180.0 0 180.0
+export DIE_AREA  = 0 0 466.272 0 466.272 108.0 319.824 108.0 319.824 180.0 0 180.0
+export CORE_AREA = 0 0 466.272 0 466.272 107.46 319.824 107.46 319.824 180.0 0 180.0
 endif
 
 # FLOORPLAN
