@@ -16,6 +16,13 @@ ifeq ($(REVISION),b)
 export FLOW_VARIANT = revision_b
 export DIE_AREA  = 0 0 133.488 102.87
 export CORE_AREA = 0 0 133.488 102.87
+
+# The narrower crossbar's input registers missed setup by 6.2 ps once routed, and by 5.0 ps with
+# 10 ps in hand at the routed stage, which then timed them against the tree's mean arrival. As at
+# the top, the routed stage now reads the constraints again and gives early input registers delay
+# on their own clock pins (post_cts.tcl, post_detail_route.tcl); the flow's final report then
+# reads -0.1 ps (5 ps in hand made it -6.6 ps).
+export INPUT_REGISTER_PORTS = lane_*
 endif
 
 # FLOORPLAN
