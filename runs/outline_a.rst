@@ -126,3 +126,31 @@ point 0.28 um from its strap and 2.7 mV. The M7 straps now pair up around the la
 3.183 um, 0.34 um from each net), and the crossbar moves 1.872 um east, to an east channel of
 3.15 um, so that its point lies on the same phase of the 5.4 um pitch. T21 is that layout: global
 route 12 edges over, setup +9.3 ps, hold +14.8 ps, no router violation.
+
+Sign-off of record (L20, X13, T26, T27)
+---------------------------------------
+
+``make signoff`` on a clean checkout of ``3fdc6dc`` built both revisions in 17 minutes and gave::
+
+    SIGNOFF PASS dsel_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dsel_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL tarifa_dsel (not signed off): 28 passed; failed: ir, record
+    FAIL  ir           1 of 2 items passed, 864 s
+            fail drop/VDD: 2.1279 % (at most 2), 14.8 mV at u_lane0 (143.893, 159.378)
+
+T21's IR check had passed because its lane run had judged an earlier merge of the same layout,
+so the top took no current for the lanes (its power was 132.5 mW against T26's 564.0 mW). With
+the lanes' current, each net's drop at a lane's supply point follows where that net's M7 straps
+stand: 6.4 mV with a strap ending up to 0.7 um west of the point, 14.85 mV with the nearest one
+1.3 um west of it (T20, VSS), and 14.9 mV with one 0.1 um east of it and the next one 5 um west
+(T26, VDD). Straps at an offset of 2.52 um, where both nets' straps end just west of the lanes' and the
+crossbar's points, were tried next (T27, commit ``efc3175``): revision A's top routed with -1.3 ps
+in the flow's report at ``u_west.lane_region[7]``, but revision B's tree step stopped::
+
+    [ERROR FLW-0932] no branch of the clk tree for u_map.u_ram.u_macro
+
+so the head keeps 3.183 um, and the top's IR drop stays open. ``record`` failed on die area,
+core area and wire length against the first outline's figures in ``runs/signoff.csv``.
+
+The run was stopped after the top, since its revision B stood on the 13.824 um strip (revision B
+record). Lane and crossbar layouts of revision A are the same at the head.

@@ -9,24 +9,34 @@ Strip
 -----
 
 At revision A's placed area of 7,829 um2, 57% asks for a crossbar core of 13,735 um2, 133.5 um
-wide in its 102.87 um height. The first strip of 13.5 um (X11, T22, T23) placed the crossbar at
-57.0%, but revision B's top abstract then failed the pin comparison::
+wide in its 102.87 um height. The strip must also leave the new east edge in a gap between two
+pairs of the top's M7 supply straps, or the grid builder moves the pair that the edge cuts, and
+revision B's supply pins no longer match revision A's:
 
-    MISMATCH VSS: M7 RECT 463.872 0.369 464.416 107.928 of revision B matches no shape of A
+* 13.5 um (X11, T22, T23) placed the crossbar at 57.0%, but the pin comparison of T23's abstract
+  failed::
 
-The new east edge at 466.308 um cut through a VSS strap on M7, which the grid builder then moved
-2.2 um west, off its pitch. The strip is now 13.824 um (96 placement grid steps), which puts the
-edge in the gap between two strap pairs, so that every strap west of it is revision A's:
+      MISMATCH VSS: M7 RECT 463.872 0.369 464.416 107.928 of revision B matches no shape of A
+
+  The edge at 466.308 um cut a VSS strap, which the grid moved 2.2 um west, off its pitch.
+* 13.824 um (X12, T24, T25) put the edge between the pairs of the straps' first offset. T21 then
+  moved the straps to their present offset (outline record), and the same edge cut a VDD strap::
+
+      MISMATCH VDD: M7 RECT 463.616 0.753 464.16 107.928 of revision B matches no shape of A
+      MISMATCH VSS: M7 RECT 464.32 0.369 464.864 107.928 of revision B matches no shape of A
+
+* 13.536 um (94 steps of the 0.144 um placement grid) puts the edge at 466.272 um, 0.145 um past
+  the VDD strap that ends at 466.127 um and 4 um short of the next VSS strap.
 
 ==========  ======================  ==================  ===========
 level       revision A (um)         revision B (um)     placed
 ==========  ======================  ==================  ===========
-crossbar    147.042 x 102.87        133.218 x 102.87    57.2%
-top         479.808 x 180, L        465.984 x 180, L    --
+crossbar    147.042 x 102.87        133.488 x 102.87    57.0%
+top         479.808 x 180, L        466.272 x 180, L    --
 ==========  ======================  ==================  ===========
 
 The crossbar's origin (329.616, 5.04), the notch (319.824, 108), the lanes and the map stay
-where revision A has them. The L covers 73,354 um2.
+where revision A has them.
 
 Runs
 ----

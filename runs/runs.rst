@@ -15,7 +15,9 @@ record names. T11 to T17 have the crosstalk buffering off. X7 repeats X5 exactly
 T17 are the layouts of ``aa76c16``, whose final reports time the func mode alone (scan_en and
 test_mode held at 0); the earlier rows' WNS of the top lies on scan_en. L15 to L19, X10, T18
 and T19 are on the outline with the map beside the lanes (outline record); L15 to L17 give the
-WNS after placement. X11, X12 and T22 to T25 are revision B (revision B record).
+WNS after placement. X11, X12 and T22 to T25 are revision B (revision B record). L20, X13 and
+T26 are the layouts of ``make signoff`` on a clean checkout of ``3fdc6dc``; T27 and X14 are
+rebuilt from ``efc3175`` and ``97e9394`` in that checkout.
 
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 run    date        level     stage reached    WNS (ps)    TNS (ps)    hold (ps)  overflow                        DRC        area (um2)      record
@@ -80,6 +82,11 @@ T22    2026-12-25  top       GDS              +1.8        0           -21.8     
 T23    2026-12-25  top       GDS              +1.8        0           +13.0      --                              0          --              revision_b
 T24    2026-12-25  top       GDS              +2.9        0           +19.7      --                              0          --              revision_b
 T25    2026-12-25  top       GDS, sign-off    +7.2        0           +17.7      0 edges                         0          61,392 (73%)    revision_b
+L20    2026-12-25  lane      GDS, sign-off    +23.8       0           +13.8      --                              0          --              outline_a
+X13    2026-12-25  crossbar  GDS, sign-off    +23.1       0           +13.4      --                              0          --              outline_a
+T26    2026-12-25  top       GDS, sign-off    +0.3        0           +16.8      --                              0          --              outline_a
+X14    2026-12-26  crossbar  GDS              -0.1        -0.1        +13.7      --                              0          --              revision_b
+T27    2026-12-26  top       GDS              -1.3        -1.3        +13.0      --                              0          --              outline_a
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
 T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so

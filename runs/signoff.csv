@@ -43,16 +43,16 @@ dsel_xbar_b,timed_endpoints,32196
 dsel_xbar_b,wire_length_um,310027
 tarifa_dsel,bench_gpixel_per_s,43.202
 tarifa_dsel,bench_latency_cycles,144
-tarifa_dsel,cell_area_um2,2174.67
-tarifa_dsel,core_area_um2,108122
-tarifa_dsel,die_area_um2,108167
+tarifa_dsel,cell_area_um2,2260.82
+tarifa_dsel,core_area_um2,86275.8
+tarifa_dsel,die_area_um2,86365.4
 tarifa_dsel,excepted_endpoints,350
 tarifa_dsel,exceptions,9
-tarifa_dsel,hold_slack_ns,0.014694
+tarifa_dsel,hold_slack_ns,0.008394
 tarifa_dsel,max_delays_ns,29.4814
 tarifa_dsel,period_ns,0.7407
-tarifa_dsel,power_mw,563.548
-tarifa_dsel,setup_slack_ns,0.006484
+tarifa_dsel,power_mw,132.523
+tarifa_dsel,setup_slack_ns,0.019137
 tarifa_dsel,synth_cells,6517
 tarifa_dsel,timed_endpoints,15966
-tarifa_dsel,wire_length_um,298017
+tarifa_dsel,wire_length_um,267601
