@@ -11,7 +11,7 @@ include tools/tools.mk
 # lanes are revision A's.
 REVISION ?= a
 REVISION_B_LEVELS := dsel_xbar tarifa_dsel
-REVISION_B_STRIP := 13.536
+REVISION_B_STRIP := 10.8
 REVISION_B_UTILIZATION := 57
 REVISION_LEVELS = $(if $(filter b,$(REVISION)),$(REVISION_B_LEVELS),$(LEVELS))
 CONFIG = signoff/$(1)$(if $(and $(filter b,$(REVISION)),$(filter $(REVISION_B_LEVELS),$(1))),_b).toml

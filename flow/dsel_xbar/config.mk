@@ -10,12 +10,12 @@ export DIE_AREA  = 0 0 147.042 102.87
 export CORE_AREA = 0 0 147.042 102.87
 
 # REVISION B
-# The defect-record writer takes a strip of 13.536 um from the lower arm's east edge, which brings
-# the crossbar to 57% utilization. The west and south edges and their pins stay where they are.
+# The defect-record writer takes a strip of 10.8 um from the lower arm's east edge, which brings
+# the crossbar to 55.9% utilization, within two points of 57%. The west and south edges and their pins stay where they are.
 ifeq ($(REVISION),b)
 export FLOW_VARIANT = revision_b
-export DIE_AREA  = 0 0 133.488 102.87
-export CORE_AREA = 0 0 133.488 102.87
+export DIE_AREA  = 0 0 136.242 102.87
+export CORE_AREA = 0 0 136.242 102.87
 
 # The narrower crossbar's input registers missed setup by 6.2 ps once routed, and by 5.0 ps with
 # 10 ps in hand at the routed stage, which then timed them against the tree's mean arrival. As at

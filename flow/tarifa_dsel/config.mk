@@ -24,14 +24,14 @@ export DIE_AREA  = 0 0 479.808 0 479.808 108.0 319.824 108.0 319.824 180.0 0 180
 export CORE_AREA = 0 0 479.808 0 479.808 107.46 319.824 107.46 319.824 180.0 0 180.0
 
 # REVISION B
-# The lower arm's east edge moves west by the defect-record writer's strip of 13.536 um, and the
-# crossbar's revision B layout takes the lower arm. The lanes are revision A's. The new edge must
-# fall in a gap between two pairs of M7 straps: where it cut through a strap, the grid moved that
-# pair off its pitch, and the top's supply pins no longer matched revision A's.
+# The lower arm's east edge moves west by the defect-record writer's strip of 10.8 um, two pitches
+# of the M7 supply straps, and the crossbar's revision B layout takes the lower arm. The lanes are
+# revision A's. With strips of 13.5, 13.824 and 13.536 um the grid builder moved the pair of straps
+# next to the new edge off its pitch, and the top's supply pins no longer matched revision A's.
 ifeq ($(REVISION),b)
 export FLOW_VARIANT = revision_b
-export DIE_AREA  = 0 0 466.272 0 466.272 108.0 319.824 108.0 319.824 180.0 0 180.0
-export CORE_AREA = 0 0 466.272 0 466.272 107.46 319.824 107.46 319.824 180.0 0 180.0
+export DIE_AREA  = 0 0 469.008 0 469.008 108.0 319.824 108.0 319.824 180.0 0 180.0
+export CORE_AREA = 0 0 469.008 0 469.008 107.46 319.824 107.46 319.824 180.0 0 180.0
 endif
 
 # FLOORPLAN
