@@ -28,7 +28,7 @@ lanes' east ends, against the notch's west edge.
 The block's origin is the south-west corner of its die. It was laid out and signed off as drawn
 (R0) only.
 
-.. Figures from flow/tarifa_dsel at commit bfe0abf; rerun when the outline changes.
+.. Figures from flow/tarifa_dsel at commit 2cd7668; rerun when the outline changes.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,8 @@ The block's origin is the south-west corner of its die. It was laid out and sign
    * - M7 supply straps
      - width 0.544, VDD to VSS spacing 0.128, pitch 5.4, offset 3.183
    * - revision B strip, from the lower arm's east edge
-     - 13.536, which leaves a die of 466.272 x 180 and a crossbar of 133.488 x 102.87
+     - 10.8, two pitches of the M7 straps, which leaves a die of 469.008 x 180 and a crossbar
+       of 136.242 x 102.87
 
 Pins
 ----

@@ -25,14 +25,21 @@ revision B's supply pins no longer match revision A's:
       MISMATCH VDD: M7 RECT 463.616 0.753 464.16 107.928 of revision B matches no shape of A
       MISMATCH VSS: M7 RECT 464.32 0.369 464.864 107.928 of revision B matches no shape of A
 
-* 13.536 um (94 steps of the 0.144 um placement grid) puts the edge at 466.272 um, 0.145 um past
-  the VDD strap that ends at 466.127 um and 4 um short of the next VSS strap.
+* 13.536 um (X14) put the edge 0.145 um past the last VDD strap, and the grid builder, which keeps
+  its last pair clear of the core's edge, moved that pair 1.4 um west::
+
+      MISMATCH VDD: M7 RECT 464.128 0.369 464.672 107.928 of revision B matches no shape of A
+      MISMATCH VSS: M7 RECT 464.832 0.369 465.376 107.928 of revision B matches no shape of A
+
+* 10.8 um, two pitches of the straps, moves the edge's relation to the straps along with it, so
+  that revision B's last pair is revision A's pair two pitches west. The crossbar is then
+  136.242 um wide, 55.9% at revision A's placed area, within two points of 57%.
 
 ==========  ======================  ==================  ===========
 level       revision A (um)         revision B (um)     placed
 ==========  ======================  ==================  ===========
-crossbar    147.042 x 102.87        133.488 x 102.87    57.0%
-top         479.808 x 180, L        466.272 x 180, L    --
+crossbar    147.042 x 102.87        136.242 x 102.87    55.9%
+top         479.808 x 180, L        469.008 x 180, L    --
 ==========  ======================  ==================  ===========
 
 The crossbar's origin (329.616, 5.04), the notch (319.824, 108), the lanes and the map stay
@@ -51,6 +58,15 @@ Runs
 * T25: the top on X12 with the supply grid and crossbar position of T21 (outline record). Global
   route ended with no edge over, detailed routing with no violation, setup +7.2 ps and hold
   +17.7 ps in the flow's final report.
+
+* X14: the 13.536 um strip with the routed stage timing the inputs against the routed mean
+  arrival and early input registers clocked later (-0.1 ps in the flow); T28 its top (+0.2 ps),
+  whose abstract gave the second pair of supply mismatches above.
+* X15 and T29: the 10.8 um strip. The crossbar routes with +22.1 ps and +14.1 ps hold, 0 router
+  violations, at 55.8% placed; the top with -0.9 ps (``u_south.lane_ref_data[66]``) and
+  +18.3 ps hold, 0 router violations. The pin comparison passes (``pin_compare_b.txt``): 1,221
+  pins compared, 259 result pins moved 10.8 um west in order, 960 equal, and every supply shape
+  west of the new edge equal.
 
 The lane's GDS, abstract and timing views that revision B reads are the files of revision A's
 lane; their SHA-256 sums are in the hand-off manifests of both revisions.

@@ -17,7 +17,8 @@ test_mode held at 0); the earlier rows' WNS of the top lies on scan_en. L15 to L
 and T19 are on the outline with the map beside the lanes (outline record); L15 to L17 give the
 WNS after placement. X11, X12 and T22 to T25 are revision B (revision B record). L20, X13 and
 T26 are the layouts of ``make signoff`` on a clean checkout of ``3fdc6dc``; T27 and X14 are
-rebuilt from ``efc3175`` and ``97e9394`` in that checkout.
+rebuilt from ``efc3175`` and ``97e9394`` in that checkout, T28 from ``8f0d4d4`` and X15 and T29
+from ``2cd7668`` in a clean clone.
 
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 run    date        level     stage reached    WNS (ps)    TNS (ps)    hold (ps)  overflow                        DRC        area (um2)      record
@@ -87,6 +88,9 @@ X13    2026-12-25  crossbar  GDS, sign-off    +23.1       0           +13.4     
 T26    2026-12-25  top       GDS, sign-off    +0.3        0           +16.8      --                              0          --              outline_a
 X14    2026-12-26  crossbar  GDS              -0.1        -0.1        +13.7      --                              0          --              revision_b
 T27    2026-12-26  top       GDS              -1.3        -1.3        +13.0      --                              0          --              outline_a
+T28    2026-12-26  top       GDS              +0.2        0           +18.5      --                              0          --              revision_b
+X15    2026-12-26  crossbar  GDS, sign-off    +22.1       0           +14.1      --                              0          --              revision_b
+T29    2026-12-26  top       GDS              -0.9        -1.5        +18.3      --                              0          --              revision_b
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
 T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so

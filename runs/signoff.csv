@@ -27,20 +27,6 @@ dsel_xbar,setup_slack_ns,0.025194
 dsel_xbar,synth_cells,20010
 dsel_xbar,timed_endpoints,32196
 dsel_xbar,wire_length_um,324769
-dsel_xbar_b,bench_gpixel_per_s,43.202
-dsel_xbar_b,bench_latency_cycles,144
-dsel_xbar_b,cell_area_um2,4889.74
-dsel_xbar_b,core_area_um2,13704.1
-dsel_xbar_b,die_area_um2,13704.1
-dsel_xbar_b,excepted_endpoints,0
-dsel_xbar_b,exceptions,2
-dsel_xbar_b,hold_slack_ns,0.012351
-dsel_xbar_b,period_ns,0.7407
-dsel_xbar_b,power_mw,115.63
-dsel_xbar_b,setup_slack_ns,0.015794
-dsel_xbar_b,synth_cells,20010
-dsel_xbar_b,timed_endpoints,32196
-dsel_xbar_b,wire_length_um,310027
 tarifa_dsel,bench_gpixel_per_s,43.202
 tarifa_dsel,bench_latency_cycles,144
 tarifa_dsel,cell_area_um2,2260.82
