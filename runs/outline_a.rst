@@ -149,7 +149,15 @@ in the flow's report at ``u_west.lane_region[7]``, but revision B's tree step st
 
     [ERROR FLW-0932] no branch of the clk tree for u_map.u_ram.u_macro
 
-so the head keeps 3.183 um, and the top's IR drop stays open. ``record`` failed on die area,
+T27's sign-off then passed the IR check with the lanes' current, and missed setup::
+
+    PASS  ir           2 of 2 items passed, 1018 s
+    FAIL  slack        35 of 36 items passed, 125 s
+            fail setup/func/SS: -0.004657 ns (at least 0), pix_swath to u_west.lane_region[7]$_DFF_P_/D
+
+The worst drop was VDD 6.77 mV (0.97%) at a clock buffer and VSS 11.44 mV (1.63%) at the lanes'
+point, against 2.13% before. The head keeps 3.183 um until revision B's tree step takes the
+2.52 um grid, and the top's IR drop stays open. ``record`` failed on die area,
 core area and wire length against the first outline's figures in ``runs/signoff.csv``.
 
 The run was stopped after the top, since its revision B stood on the 13.824 um strip (revision B
