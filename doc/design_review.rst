@@ -103,9 +103,11 @@ First review
      - minor
      - The crossbar's east edge was both on the die edge and behind a 5-um
        output channel.
-     - The crossbar sits 5 um inside the die edge and moves with it in
-       revision B.
-     - Revision B pin comparison.
+     - The crossbar sits inside the die edge (3.15 um since the straps'
+       change) and moves with it in revision B.
+     - Revision B pin comparison: passes on the 10.8 um strip, 259 result
+       pins moved in order, 960 pins and every supply shape west of the
+       edge equal.
    * - R12
      - minor
      - "Read data registered first" contradicted the region check on the
@@ -205,7 +207,8 @@ to R19.
        reset (2.4 um) need 108.6 um.
      - Register bus, scan, clock and reset on the crossbar's south edge;
        results and sidebands on the west edge.
-     - Crossbar X10 routes with no violation; revision B pin comparison.
+     - Crossbar X10 routes with no violation and signs off (X13); revision B
+       pin comparison passes.
    * - R15
      - minor
      - Results cannot cross the map eastward on M5, which runs north and
