@@ -68,5 +68,10 @@ Runs
   pins compared, 259 result pins moved 10.8 um west in order, 960 equal, and every supply shape
   west of the new edge equal.
 
+X15's sign-off (clean clone of ``2cd7668``, excerpt in ``dsel_xbar_b_signoff.txt``) passed 29
+checks, ``frozen`` and ``goals`` among them, with setup +23.1 ps, hold +13.5 ps, IR drop 0.65%,
+port skew 22.8 ps, 116.0 mW and 60.1% after routing, and failed ``record`` alone: the record had
+no row for ``dsel_xbar_b`` once the rows of the superseded strip were removed.
+
 The lane's GDS, abstract and timing views that revision B reads are the files of revision A's
 lane; their SHA-256 sums are in the hand-off manifests of both revisions.

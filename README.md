@@ -23,8 +23,10 @@ head, and SIGNOFF FAIL for `tarifa_dsel` on the top's IR drop alone (VDD 2.13% a
 2% share); the run was then stopped. With the top's M7 straps at an offset of 2.52 um the top's
 IR check passes (run T27: VDD 0.97%, VSS 1.63%), but that layout missed setup by 4.7 ps at
 sign-off and stopped revision B's tree step, so the head keeps the straps of `3fdc6dc` and the IR
-miss stays open in `signoff/pending`. Neither revision is signed off at the top. Revision B's pin
-comparison passes. The RTL is frozen at commit `3907fdb`.
+miss stays open in `signoff/pending`. Neither revision is signed off at the top. Revision B's
+crossbar (X15) passes 29 checks, `frozen` and its 57% die-area goal among them, and fails
+`record` alone, since `runs/signoff.csv` has no row for it yet (the rows of the superseded strip
+were removed). Revision B's pin comparison passes. The RTL is frozen at commit `3907fdb`.
 
 ## Targets and results
 
@@ -37,8 +39,8 @@ from commit `2cd7668` in a clean clone, where a figure is the flow's it says so.
 
 | target | requirement | revision A | revision B | check |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +28.4 ps, crossbar +25.4 ps; top +2.8 ps (T26), -4.7 ps with the straps at 2.52 um (T27) | crossbar +22.1 ps in the flow (X15); top -0.9 ps in the flow (T29, pending) | sign-off `slack` |
-| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +14.7 ps (T26) | crossbar +14.1 ps, top +18.3 ps in the flow | sign-off `slack` |
+| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +28.4 ps, crossbar +25.4 ps; top +2.8 ps (T26), -4.7 ps with the straps at 2.52 um (T27) | crossbar +23.1 ps (X15); top -0.9 ps in the flow (T29, pending) | sign-off `slack` |
+| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +14.7 ps (T26) | crossbar +13.5 ps (X15), top +18.3 ps in the flow | sign-off `slack` |
 | flat timing | no negative slack across the levels | SS func +9.1 / +31.9 ps, FF func +159.8 / +6.2 ps, shift met | not run | `make flat-timing` |
 | throughput | 43.2 Gpixel/s | 43.202 Gpixel/s | same netlists | testbench `+test=workload` |
 | latency | at most 150 cycles | 144 cycles for every region and pitch | same netlists | testbench `+test=workload` |
@@ -48,9 +50,9 @@ from commit `2cd7668` in a clean clone, where a figure is the flow's it says so.
 | die area (goals) | lane at most 10,800 um2, crossbar at most 16,100 um2 | 10,476 and 15,126 um2 | crossbar 14,015 um2 | sign-off `goals`, floorplan check |
 | outline | L, notch a third of the width and 40% of the height | 479.808 x 180 um, L of 74,847 um2 | 469.008 x 180 um, L of 73,680 um2, strip 10.8 um | floorplan check |
 | channels | at most 12 um | widest 9.93 um | widest 9.93 um | floorplan check |
-| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%; top VDD 2.13% (T26, open), or 0.97% VDD and 1.63% VSS with the straps at 2.52 um (T27) | not run | sign-off `ir` |
+| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%; top VDD 2.13% (T26, open), or 0.97% VDD and 1.63% VSS with the straps at 2.52 um (T27) | crossbar 0.65% (X15) | sign-off `ir` |
 | router DRC | none | 0 at every level | 0 at both levels | sign-off `routing` |
-| port skew | 5% of the period (37.0 ps) | lane 14.4 ps, crossbar 12.6 ps | not run | sign-off `clocks` |
+| port skew | 5% of the period (37.0 ps) | lane 14.4 ps, crossbar 12.6 ps | crossbar 22.8 ps (X15) | sign-off `clocks` |
 | scan | every chain shifts | every chain of each level shifts: 8 of the lane, 8 of the crossbar, 44 of the top (40 of them through the partitions) | not run | `make scan-shift` |
 | pin comparison | off-edge pins equal, result pins moved by the strip | -- | 1,221 pins compared, 960 equal, 259 moved 10.8 um west in order, supply straps west of the edge equal: passed (`runs/pin_compare_b.txt`) | `scripts/compare_pins.py` |
 | coverage | 90% of lines and branches | 100% at the partitions; 99.6% and 99.3% at the top | same netlists | sign-off `coverage` |
@@ -125,6 +127,6 @@ Open, with figures in `signoff/pending` where a check measured them:
   `u_west.lane_region[7]`) and revision B's tree step stopped on it (no branch of the tree for
   the map), so the head keeps 3.183 um;
 * revision B's top at -0.9 ps in the flow's final report (`signoff/pending`), and its sign-off,
-  flat timing, scan shift and summed IR; revision B's crossbar sign-off;
+  flat timing, scan shift and summed IR; a `--record` run of revision B's crossbar;
 * one `make signoff` of both revisions from a clean checkout of the head, and release 1.0
   (`signoff run --release` at every level of both revisions).
