@@ -19,8 +19,9 @@ crossbar at 51.8% after placement (targets 63% and 52%), revision B's crossbar a
 57% within two points), every channel at most 9.93 um, and every level of both revisions routes
 with no router violation. `make signoff` from a clean checkout of commit `3fdc6dc` gave SIGNOFF
 PASS for `dsel_lane` (29 checks) and `dsel_xbar` (29 checks), whose layouts are the same at the
-head, and SIGNOFF FAIL for `tarifa_dsel` on the top's IR drop alone (VDD 2.13% against the top's
-2% share); the run was then stopped. With the top's M7 straps at an offset of 2.52 um the top's
+head, and SIGNOFF FAIL for `tarifa_dsel` on the top's IR drop (VDD 2.13% against the top's 2%
+share) and on `record`, whose rows were still the first outline's (replaced since); the run was
+then stopped. With the top's M7 straps at an offset of 2.52 um the top's
 IR check passes (run T27: VDD 0.97%, VSS 1.63%), but that layout missed setup by 4.7 ps at
 sign-off and stopped revision B's tree step, so the head keeps the straps of `3fdc6dc` and the IR
 miss stays open in `signoff/pending`. Neither revision is signed off at the top. Revision B's
