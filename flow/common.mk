@@ -77,6 +77,8 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 export ROUTED_SETUP_MARGIN   = 0
 export ROUTED_HOLD_MARGIN    = 5
+# Delay one clock buffer adds to an early input register at the slow corner (post_detail_route.tcl).
+export CLOCK_DELAY_STEP      = 15
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M5
 

@@ -10,11 +10,15 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 
 # INPUT REGISTERS CLOCKED EARLY
-# A register behind the inputs that misses setup and is clocked more than 10 ps before the mean
-# arrival, which its input budget counts from, gets delay buffers on its own clock pin, about
-# 15 ps each at the slow corner, to some 15 ps past the mean. After routing, pix_swath's region
-# register in revision B was clocked 28 ps early, against 5 ps late after the tree, and missed
-# setup by 52.7 ps; two buffers left it at -7.0 ps.
+# A register behind the inputs whose setup slack is under the routed setup margin and that is
+# clocked more than 10 ps before the mean arrival, which its input budget counts from, gets delay
+# buffers on its own clock pin, CLOCK_DELAY_STEP ps each at the slow corner, to some 15 ps past
+# the mean. After routing, pix_swath's region register in revision B was clocked 28 ps early,
+# against 5 ps late after the tree, and missed setup by 52.7 ps; two buffers left it at -7.0 ps.
+# The step's default, 15 ps, is what the crossbar of revision B was built with. At the top the
+# buffers took 22.7 to 26.3 ps each in sign-off's report (straps at offset 2.52 um): three of them
+# put u_west.lane_region[7] 38 ps past the mean, its short paths then took two hold buffers
+# (64 ps at the slow corner) on the pixel path as well, and it missed setup by 4.7 ps.
 if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne ""} {
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC_FILE)
@@ -22,7 +26,7 @@ if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne
   set block [ord::get_db_block]
   set target [mean_clock_arrival clk slow]
   foreach endpoint [get_fanout -from [get_ports $::env(INPUT_REGISTER_PORTS)] -endpoints_only -flat] {
-    if {[get_property $endpoint slack_max] >= 0} {
+    if {[get_property $endpoint slack_max] >= $::env(ROUTED_SETUP_MARGIN)} {
       continue
     }
     set inst [$block findInst [get_full_name [$endpoint instance]]]
@@ -35,8 +39,21 @@ if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne
       utl::error FLW 938 "no clock arrival at [$inst getName]/CLK"
     }
     set deficit [expr {$target - ($early + $late) / 2}]
-    set count [expr {min(4, int(ceil(($deficit + 15.0) / 15.0)))}]
+    set count [expr {min(4, int(ceil(($deficit + 15.0) / $::env(CLOCK_DELAY_STEP))))}]
     if {$deficit < 10.0 || $count < 1} {
+      continue
+    }
+    # Each buffer takes as much hold slack as it gives setup slack: a register gets no more of
+    # them than its hold slack makes room for, since the repair would otherwise put hold buffers
+    # on the same path. On the routed top of revision A, pix_swath's region registers 30 ps before
+    # the mean had some 60 ps of hold slack, room for two.
+    set hold [get_property $endpoint slack_min]
+    set room [expr {int(floor(($hold - $::env(ROUTED_HOLD_MARGIN)) / $::env(CLOCK_DELAY_STEP)))}]
+    if {$room < $count} {
+      utl::info FLW 940 "[$inst getName]: hold slack [format %.1f $hold] ps makes room for $room of $count clock delay buffers"
+      set count $room
+    }
+    if {$count < 1} {
       continue
     }
     lassign [$clock_pin getAvgXY] found x y
@@ -67,7 +84,7 @@ repair_timing -setup -sequence vt_swap,sizeup -setup_margin $::env(ROUTED_SETUP_
 # pixel and reference input needs hold buffers before its register, it stopped with 21 endpoints
 # left, and revision B's pix_valid register missed hold by 21.8 ps once routed. The last misses
 # get buffers here.
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN)
 
 # Faster cells can break hold, and the repair then adds hold buffers, which need wires.
 detailed_placement

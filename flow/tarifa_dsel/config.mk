@@ -60,6 +60,10 @@ export HOLD_SLACK_MARGIN = 25
 # Sign-off read the reference inputs' paths 6 ps slower than the flow's extraction did.
 export ROUTED_SETUP_MARGIN = 10
 
+# The early input registers' clock delay buffers took 22.7 to 26.3 ps each at the slow corner in
+# sign-off's report of the top (post_detail_route.tcl).
+export CLOCK_DELAY_STEP = 22.5
+
 # ROUTING
 # The 12 um channel beside the lanes carries the results of lanes 0 and 1, the register bus and
 # the host logic past the notch's corner, where global routing at the platform's quarter held
