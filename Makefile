@@ -146,12 +146,15 @@ $(foreach part,$(PARTITIONS),views-$(part)): views-%:
 # verdict does not stop the others, and the target fails if any of them failed.
 SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),signoff/$(level).toml) \
   $(foreach level,$(REVISION_B_LEVELS),signoff/$(level)_b.toml)
+# SIGNOFF_RUN_ARGS goes to every sign-off run: --record renews runs/signoff.csv from the run's
+# figures (commit the file afterwards), --release applies the release bars.
+SIGNOFF_RUN_ARGS ?=
 
 signoff:
 	$(MAKE) layout
 	$(MAKE) layout REVISION=b
 	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run $$config || failed=1; \
+	  $(SIGNOFF) run $$config $(SIGNOFF_RUN_ARGS) || failed=1; \
 	done; \
 	$(MAKE) -k signoff-scripts reset-check || failed=1; \
 	$(MAKE) -k signoff-scripts REVISION=b || failed=1; \
