@@ -12,9 +12,12 @@ global_route -start_incremental
 # INPUT REGISTERS CLOCKED EARLY
 # A register behind the inputs whose setup slack is under the routed setup margin and that is
 # clocked more than 10 ps before the mean arrival, which its input budget counts from, gets delay
-# buffers on its own clock pin, CLOCK_DELAY_STEP ps each at the slow corner, to some 15 ps past
-# the mean. After routing, pix_swath's region register in revision B was clocked 28 ps early,
-# against 5 ps late after the tree, and missed setup by 52.7 ps; two buffers left it at -7.0 ps.
+# buffers on its own clock pin, CLOCK_DELAY_STEP ps each at the slow corner, as many as leave it
+# at most 20 ps past the mean, inside the port skew limit of 37 ps. Revision B's top, whose
+# reference registers 10 to 17 ps early got two buffers each at first, failed that check at
+# sign-off with u_south.lane_ref_data[330] 45.3 ps past the mean. After routing, pix_swath's
+# region register in revision B was clocked 28 ps early, against 5 ps late after the tree, and
+# missed setup by 52.7 ps; two buffers left it at -7.0 ps.
 # The step's default, 15 ps, is what the crossbar of revision B was built with. At the top the
 # buffers took 22.7 to 26.3 ps each in sign-off's report (straps at offset 2.52 um): three of them
 # put u_west.lane_region[7] 38 ps past the mean, its short paths then took two hold buffers
@@ -39,7 +42,7 @@ if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne
       utl::error FLW 938 "no clock arrival at [$inst getName]/CLK"
     }
     set deficit [expr {$target - ($early + $late) / 2}]
-    set count [expr {min(4, int(ceil(($deficit + 15.0) / $::env(CLOCK_DELAY_STEP))))}]
+    set count [expr {min(4, int(floor(($deficit + 20.0) / $::env(CLOCK_DELAY_STEP))))}]
     if {$deficit < 10.0 || $count < 1} {
       continue
     }
