@@ -162,3 +162,89 @@ core area and wire length against the first outline's figures in ``runs/signoff.
 
 The run was stopped after the top, since its revision B stood on the 13.824 um strip (revision B
 record). Lane and crossbar layouts of revision A are the same at the head.
+
+Top timing at the 2.52 um straps (T30 to T36)
+---------------------------------------------
+
+Commit ``02c439b`` returns the straps to 2.52 um. Rebuilt from the floorplan on that commit's
+inputs, in a clean clone of ``3232432`` whose lane and crossbar layouts are those of the head,
+revision B's tree step hung the map's clock on a leaf (``FLW-0933``, 13.8 um from it) and both
+tops routed. Every miss that followed lay on a register behind the pixel or reference inputs,
+where the input budget counts from the mean clock arrival:
+
+* Sign-off sets each input's delay from the register nearest the mean, at its late arrival,
+  and times the capturing register at its early one, so the input path sees both registers'
+  derated spread. On revision B, ``ref_data[182]`` had 258 ps of path (five hold buffers and
+  the input buffer) and missed setup at the slow corner by 2.6 ps, while the same path met hold
+  at the fast corner by 44 ps in sign-off's own timing. Its hold buffers had gone in after the
+  tree, on estimated wires; the routed repair then added more.
+* The routed stage's ECO put clock delay buffers on early input registers at 15 ps each, but
+  the buffers took 22.7 to 26.3 ps each at the slow corner in sign-off's report: three of them
+  left ``u_west.lane_region[7]`` 38 ps past the mean, and its short paths took two hold buffers
+  (64 ps at the slow corner) that the pixel path also passes. That was T27's -4.7 ps.
+
+Runs, each rebuilt from the routed stage of the one before (figures are the flow's final report,
+then sign-off's timing checks with ``--only timing``):
+
+* T30 (A) and T31 (B): the ECO takes registers under the routed setup margin (10 ps at the top),
+  at 22.5 ps a buffer (``CLOCK_DELAY_STEP``). T30 +1.2 ps, hold +13.0 ps, sign-off setup
+  -0.08 ps at ``ref_data[222]``; T31 -0.7 ps in the flow, sign-off -2.6 ps at ``ref_data[182]``.
+* T32 (A) and T33 (B): a register whose hold slack has no room for its buffers gets none.
+  Revision A's ``lane_region[6]``, ``[8]`` and ``[9]``, 31 ps early with about 60 ps of hold
+  slack, then kept their setup miss (T32 -2.8 ps, hold +13.8 ps); T33 equalled T31, since no
+  register there lacked room.
+* T34 (A) and T35 (B): the routed hold repair keeps the routed setup margin (``repair_timing
+  -hold -setup_margin``). In T31 and T33 that repair had added 81 hold buffers after the setup
+  repair and left two reference registers under 0. T34 stayed at -2.8 ps (hold +14.0 ps), its miss being T32's;
+  T35 +6.0 ps, hold +15.0 ps, and sign-off setup +8.1 ps, hold +14.2 ps at every mode and
+  corner.
+* T36 (A): a register gets as many buffers as its hold slack makes room for (``FLW-0940``), two
+  for ``lane_region[6]``, ``[8]`` and ``[9]``, with T34's hold repair: +7.6 ps, hold +13.0 ps;
+  sign-off setup +3.4 ps, hold +11.6 ps at every mode and corner.
+
+These scripts are commit ``df1724f``. The crossbar of revision B, the only other level with
+input registers named for the ECO, got no clock delay buffer before or after, and its routed
+setup margin is 0, so its layout is unchanged.
+
+Sign-off of record of 9ec808a (L21, X16, T37, X17, T38, T39)
+------------------------------------------------------------
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` on a clean checkout of ``9ec808a``, with an empty
+build folder, built both revisions and signed off every level in 2 h 49 min (excerpt:
+``runs/signoff_record_9ec808a.txt``). The layouts equal those of T30 to T36 where the scripts
+are the same (the tops' ``6_final.def`` identical by checksum)::
+
+    SIGNOFF PASS dsel_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dsel_xbar: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tarifa_dsel: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dsel_xbar_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL tarifa_dsel_b (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+    FAIL  clocks       15 of 16 items passed, 642 s
+            fail port_skew/func/SS/clk: 0.045325 ns (at most 0.037035), u_south.lane_ref_data[330]$_DFF_P_/CLK at 0.5856, mean 0.5403; 25 of 856 port registers over
+
+``record`` is not applicable in a ``--record`` run; the run wrote ``runs/signoff.csv``, which is
+committed from it. Revision A's top: setup +3.4 ps, hold +11.6 ps, IR VDD 0.97% and VSS 1.63%,
+port skew 31.1 ps, 564.1 mW. The project's scripts passed on both revisions but flat timing at
+the slow corner in the func mode: revision A -6.7 ps (TNS -8.4 ps) on ``pix_swath`` into
+``u_west.lane_region[14]``, revision B -13.2 ps (TNS -975.2 ps) on T38 and -10.3 ps (TNS
+-527.8 ps) on T39, into ``u_south.lane_ref_data[291]``.
+
+T38's port skew came from the routed stage's clock ECO, which gave its reference registers, 10
+to 17 ps early, two buffers each. Commit ``e4923fb`` gives a register only as many as leave it at
+most 20 ps past the mean (one here); revision A's top gets the same two buffers on the same five
+registers as before and its ``6_final.def`` is unchanged. T39 is revision B's top rebuilt from
+its routed stage at ``e4923fb`` in the same checkout and signed off there: SIGNOFF PASS with 30 checks, ``frozen`` (ports and pin order against revision A) and
+``goals`` among them: setup +9.1 ps, hold +11.5 ps, IR drop VDD 0.92% and VSS 1.63%, port skew
+27.7 ps, 563.9 mW.
+
+Flat timing counts the pixel inputs' budget from the register nearest the mean arrival of all
+registers of the three levels; that register arrives at 575.6 ps (late, slow corner), and the
+one that the top's own sign-off takes, nearest the mean of the top's registers, at 565.6 ps. The
+same path to ``u_west.lane_region[14]``, with the same capture clock (1,226.3 ps), thus passes
+the top's sign-off with 3.4 ps and misses flat by 6.7 ps. The tree step hangs each partition's
+clock pin on delay buffers until the pin's arrival plus its views' latency (253.3 ps for the
+lane, 263.6 ps for the crossbar at the slow corner) meets the top's mean. A trial on revision
+A's routed top (a routed-stage step that takes such buffers out again, not committed) found the
+lanes' pins 7 to 15 ps early and the crossbar's 26 ps late by that measure, and took nothing
+out. The flat layout nonetheless clocks the partitions' registers, nine in ten of all, a little
+after the top's. This stays open (README).

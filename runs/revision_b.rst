@@ -75,3 +75,26 @@ no row for ``dsel_xbar_b`` once the rows of the superseded strip were removed.
 
 The lane's GDS, abstract and timing views that revision B reads are the files of revision A's
 lane; their SHA-256 sums are in the hand-off manifests of both revisions.
+
+Sign-off of record (X17, T38, T39)
+----------------------------------
+
+The ``make signoff`` of a clean checkout of ``9ec808a`` (outline record) built revision B after
+revision A in the same build folder, with the top's M7 straps at 2.52 um and the routed stage's
+clock ECO of ``df1724f``. X17 equals X15 and passed sign-off with 29 checks, ``frozen`` and
+``goals`` among them (setup +23.1 ps, hold +13.5 ps, IR 0.65%, port skew 22.8 ps, 116.0 mW).
+T38 failed ``clocks`` alone: its reference registers, 10 to 17 ps early after routing, had two
+clock delay buffers each, which left ``u_south.lane_ref_data[330]`` 45.3 ps past the mean against
+the limit of 37.0 ps. With one buffer each (``e4923fb``), T39 routes with setup +10.0 ps and hold
++13.6 ps in the flow; its sign-off in the same checkout gave SIGNOFF PASS with 30 checks, ``frozen`` (ports and pin order against revision A) and
+``goals`` among them: setup +9.1 ps, hold +11.5 ps, IR drop VDD 0.92% and VSS 1.63%, port skew
+27.7 ps, 563.9 mW. Its scripts in that checkout: every chain shifts, SLVT 12.5% of 179,453
+cells, summed IR VDD 1.63% and VSS 2.37%, flat timing met but at the slow corner in the func
+mode, -10.3 ps (TNS -527.8 ps) on the reference inputs (outline record and README).
+
+The pin comparison of that run passed as before: 1,221 pins compared, 960 equal, 259 result
+pins moved 10.8 um west, two straps of each net gone with the strip. The lane's GDS, abstract,
+netlist, Liberty, latency and parasitics files in revision B's hand-off are byte for byte those of
+revision A's (the same SHA-256 in ``handoff_manifest_a.txt`` and ``handoff_manifest_b.txt``;
+``dsel_lane.gds`` f1e99bfc..., ``dsel_lane.lef`` 6221c62e..., ``dsel_lane_slow.lib``
+a244454d...).

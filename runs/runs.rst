@@ -18,7 +18,10 @@ and T19 are on the outline with the map beside the lanes (outline record); L15 t
 WNS after placement. X11, X12 and T22 to T25 are revision B (revision B record). L20, X13 and
 T26 are the layouts of ``make signoff`` on a clean checkout of ``3fdc6dc``; T27 and X14 are
 rebuilt from ``efc3175`` and ``97e9394`` in that checkout, T28 from ``8f0d4d4`` and X15 and T29
-from ``2cd7668`` in a clean clone.
+from ``2cd7668`` in a clean clone. T30 to T36 are the tops rebuilt in that clone at ``02c439b`` and
+``df1724f`` (outline record). L21, X16, T37, X17 and T38 are the layouts of ``make signoff`` on
+a clean checkout of ``9ec808a``, and T39 is revision B's top rebuilt from its routed stage at
+``e4923fb`` in that checkout.
 
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 run    date        level     stage reached    WNS (ps)    TNS (ps)    hold (ps)  overflow                        DRC        area (um2)      record
@@ -91,6 +94,19 @@ T27    2026-12-26  top       GDS              -1.3        -1.3        +13.0     
 T28    2026-12-26  top       GDS              +0.2        0           +18.5      --                              0          --              revision_b
 X15    2026-12-26  crossbar  GDS, sign-off    +22.1       0           +14.1      --                              0          --              revision_b
 T29    2026-12-26  top       GDS              -0.9        -1.5        +18.3      --                              0          --              revision_b
+T30    2026-12-26  top       GDS, timing      +1.2        0           +13.0      --                              0          --              outline_a
+T31    2026-12-26  top B     GDS, timing      -0.7        -1.1        +15.0      --                              0          --              outline_a
+T32    2026-12-26  top       GDS              -2.8        -3.7        +13.8      --                              0          --              outline_a
+T33    2026-12-26  top B     GDS              -0.7        -1.1        +15.0      --                              0          --              outline_a
+T34    2026-12-26  top       GDS              -2.8        -3.7        +14.0      --                              0          --              outline_a
+T35    2026-12-26  top B     GDS, timing      +6.0        0           +15.0      --                              0          --              outline_a
+T36    2026-12-26  top       GDS, timing      +7.6        0           +13.0      --                              0          --              outline_a
+L21    2026-12-26  lane      GDS, sign-off    +23.8       0           +13.8      --                              0          --              outline_a
+X16    2026-12-26  crossbar  GDS, sign-off    +23.1       0           +13.4      --                              0          --              outline_a
+T37    2026-12-26  top       GDS, sign-off    +7.6        0           +13.0      --                              0          --              outline_a
+X17    2026-12-26  xbar B    GDS, sign-off    +22.1       0           +14.1      --                              0          --              revision_b
+T38    2026-12-26  top B     GDS, sign-off    +6.0        0           +15.0      --                              0          --              revision_b
+T39    2026-12-26  top B     GDS, sign-off    +10.0       0           +13.6      --                              0          --              revision_b
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
 T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so
