@@ -22,13 +22,13 @@ The outline is an L with six corners. The notch at the north-east corner, a thir
 and 40% of the height, is left to the chip's host interface, and the block has no rows, cells,
 pins or wires there. The four lanes lie as horizontal strips over the west two-thirds, ``u_lane0``
 at the north, each the same layout placed unmirrored. The crossbar takes the lower arm under the
-notch, its east edge one 5 um channel inside the die's, and the map stands upright beside the
+notch, its east edge 3.15 um inside the die's, and the map stands upright beside the
 lanes' east ends, against the notch's west edge.
 
 The block's origin is the south-west corner of its die. It was laid out and signed off as drawn
 (R0) only.
 
-.. Figures from flow/tarifa_dsel at commit 2cd7668; rerun when the outline changes.
+.. Figures from flow/tarifa_dsel at commit 9ec808a; rerun when the outline changes.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ The block's origin is the south-west corner of its die. It was laid out and sign
    * - north pins, register port, host clock and reset, chains 32 to 43
      - x = 219.824 to 317.824
    * - M7 supply straps
-     - width 0.544, VDD to VSS spacing 0.128, pitch 5.4, offset 3.183
+     - width 0.544, VDD to VSS spacing 0.128, pitch 5.4, offset 2.52
    * - revision B strip, from the lower arm's east edge
      - 10.8, two pitches of the M7 straps, which leaves a die of 469.008 x 180 and a crossbar
        of 136.242 x 102.87
@@ -127,20 +127,25 @@ nets, so the chip's grid should reach each of them.
 
 The specification allows a static drop of 3% a rail, 1% inside each partition and 2% in the top.
 Sign-off feeds each net at the M7 straps as an ideal source, so whatever the chip's grid drops
-on the way to the straps comes on top of this share. The layouts of commit ``aa76c16``, on the
-previous outline, gave:
+on the way to the straps comes on top of this share. The sign-off runs of the ``make signoff``
+of commit ``9ec808a`` (revision B's top: commit ``e4923fb``) gave, summed by ``make ir-sum``:
 
-=========  ==========  ==========
-level      VDD         VSS
-=========  ==========  ==========
-lane       0.77%       0.78%
-crossbar   0.42%       0.42%
-top        0.66%       1.52%
-summed     1.42%       2.31%
-=========  ==========  ==========
+=========  ==============  ==============  ==============  ==============
+level      A, VDD          A, VSS          B, VDD          B, VSS
+=========  ==============  ==============  ==============  ==============
+lane       0.71%           0.73%           0.71%           0.73%
+crossbar   0.61%           0.59%           0.66%           0.60%
+top        0.97%           1.63%           0.92%             1.63%         
+summed     1.68%           2.37%           1.63%             2.37%         
+=========  ==============  ==============  ==============  ==============
 
-On those layouts sign-off's power of one copy at the workload is 563.5 mW at the typical corner.
-It rests in part on an assumed SRAM power (see Estimated and unchecked).
+Sign-off takes each partition's whole current at one point of each net, and the top's drop at
+a lane's point follows where the nearest M7 strap of that net stands: at an offset of 3.183 um
+the top's VDD dropped 2.13%; at 2.52 um both nets' straps end just west of the points.
+
+On those layouts sign-off's power of one copy at the workload is 564.1 mW (revision A) at the
+typical corner, with 107.9 mW for each lane and 116.2 mW for the crossbar. It rests in part on
+an assumed SRAM power (see Estimated and unchecked).
 
 Clocks and port budgets
 -----------------------
@@ -316,7 +321,8 @@ bits       level                               chains  flops a chain          cl
 43         top, register port                  1       38                     ``host_clk``
 =========  ==================================  ======  =====================  ============
 
-The lengths are those of the layouts of commit ``aa76c16``. Whether a chain inverts depends on
+The lengths are those of the layouts of commit ``9ec808a``, in both revisions. Whether a chain
+inverts depends on
 its flops and on the inverters of repair, so the list of lengths and polarities is taken from
 the scan shift check (``make scan-shift``) on the layout that the chip receives. A load of the
 longest chain takes 949 shift cycles, 9.5 us at 100 MHz.
@@ -325,8 +331,9 @@ Revisions A and B
 -----------------
 
 In revision B the chip's defect-record writer takes a strip from the lower arm's east edge, and
-the crossbar partition and the top are laid out again, narrower by that strip. The strip's width
-is set by the crossbar's utilization of 57%, and stands in the outline table once it is known.
+the crossbar partition and the top are laid out again, narrower by that strip. The strip is
+10.8 um, two pitches of the top's M7 straps, which puts the crossbar at 55.8% after placement
+(57% within two points) and leaves the straps west of the new edge where revision A has them.
 The pin comparison (``make pin-compare``) checks the rows on pins, supply straps and height
 below, from the two revisions' abstracts.
 
@@ -343,8 +350,9 @@ die height, notch's corner      unchanged
 ==============================  ==========================================================
 
 Since the RTL is the same, ``ID`` reads ``0x0D5E_0A01`` in both, and it cannot tell the
-revisions apart. At commit ``2dc51ee`` revision B has its configurations and its pin comparison,
-but its layouts have not been built, so the comparison has not run on them.
+revisions apart. The pin comparison of the ``make signoff`` of commit ``9ec808a`` passed: 1,221
+pins compared, 960 equal, 259 result pins moved 10.8 um west in order on M4, and each supply
+net's straps west of the edge equal, with two of each gone with the strip.
 
 Estimated and unchecked
 -----------------------
@@ -360,15 +368,15 @@ Estimated and unchecked
 * The kit's extraction rules hold one RC corner, so the three parasitics files of a level are one
   extraction.
 * The pin comparison leaves out blockages, antenna data and whether the abstracts match the GDS.
-* On the layouts of commit ``aa76c16``, flat timing across the levels misses setup by 0.4 ps at
-  the slow corner, at ``ref_data[281]``, whose register is clocked 78 ps before the mean arrival
-  that the input budget counts from. The top's own sign-off on its partitions' views passes with
-  6.5 ps.
-* On the same layouts the lanes are placed at 42.7% utilization against the specification's
-  63%.
-* The figures of the outline table come from the flow's settings, not from a routed layout. The
-  sign-off figures quoted here come from the layouts of commit ``aa76c16``, on the previous
-  outline.
+* Flat timing across the levels of revision A misses setup by 6.7 ps at the slow corner in the
+  func mode, on ``pix_swath`` into ``u_west.lane_region[14]``: it counts the input's budget from
+  the register nearest the mean arrival of all registers, 10 ps later than the one nearest the
+  top's own mean, from which the top's sign-off counts and passes with 3.4 ps. Revision B misses
+  by 10.3 ps on the reference inputs (``u_south.lane_ref_data[291]`` and others), with the same
+  cause (19 ps). The chip should time the pixel and reference inputs against the flat figures
+  until this is closed.
+* The sign-off figures quoted here come from the layouts of commit ``9ec808a`` (revision B's top:
+  ``e4923fb``); the outline table's figures are the flow's settings.
 * Not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop,
   clock slew (no limit is set) and antennas (ASAP7 has no antenna rules).
 * A mirrored or rotated placement of the block is not checked.

@@ -14,47 +14,48 @@ netlists and the same lane layout.
 
 ![Routed top level, revision A](runs/tarifa_dsel_routed.png)
 
-**Status:** the outline with the map beside the lanes is adopted: lanes at 62.0% and the
-crossbar at 51.8% after placement (targets 63% and 52%), revision B's crossbar at 55.8% (target
-57% within two points), every channel at most 9.93 um, and every level of both revisions routes
-with no router violation. `make signoff` from a clean checkout of commit `3fdc6dc` gave SIGNOFF
-PASS for `dsel_lane` (29 checks) and `dsel_xbar` (29 checks), whose layouts are the same at the
-head, and SIGNOFF FAIL for `tarifa_dsel` on the top's IR drop (VDD 2.13% against the top's 2%
-share) and on `record`, whose rows were still the first outline's (replaced since); the run was
-then stopped. With the top's M7 straps at an offset of 2.52 um the top's
-IR check passes (run T27: VDD 0.97%, VSS 1.63%), but that layout missed setup by 4.7 ps at
-sign-off and stopped revision B's tree step, so the head keeps the straps of `3fdc6dc` and the IR
-miss stays open in `signoff/pending`. Neither revision is signed off at the top. Revision B's
-crossbar (X15) passes 29 checks, `frozen` and its 57% die-area goal among them, and fails
-`record` alone, since `runs/signoff.csv` has no row for it yet (the rows of the superseded strip
-were removed). Revision B's pin comparison passes. The RTL is frozen at commit `3907fdb`.
+**Status:** `make signoff SIGNOFF_RUN_ARGS=--record` on a clean checkout of commit `9ec808a`
+(runs L21, X16, T37, X17 and T38 in `runs/runs.rst`) built both revisions and ran for 2 h 49 min.
+It gave SIGNOFF PASS for `dsel_lane`, `dsel_xbar` and `tarifa_dsel` (revision A, every level) and
+for `dsel_xbar_b`, and SIGNOFF FAIL for `tarifa_dsel_b` on port skew alone (a reference register
+45.3 ps past the mean, against 37.0 ps). Commit `e4923fb` mends the routed stage's clock ECO that
+caused it; revision B's top rebuilt at that commit in the same checkout (T39) gives SIGNOFF PASS
+(30 checks, `frozen` among them). The project's scripts passed on both revisions (scan shift,
+reset, SLVT and cells, utilization and channels, summed IR drop, pin comparison) except flat
+timing at the slow corner in the func mode: revision A misses setup by 6.7 ps at
+`u_west.lane_region[14]` and revision B by 10.3 ps at `u_south.lane_ref_data[291]`, where flat
+timing counts the input's budget from a register 10 ps (A) and 19 ps (B) later than the top's own
+sign-off does (open, below). The outline with the map beside the lanes holds lanes at 62.0% and
+the crossbar at 51.8% after placement (targets 63% and 52%), revision B's crossbar at 55.8% (57%
+within two points), every channel at most 9.93 um. Release 1.0 (`--release`) has not been run.
+The RTL is frozen at commit `3907fdb`.
 
 ## Targets and results
 
-Revision A's figures come from the sign-off of record (`make signoff` on a clean checkout of
-`3fdc6dc`, runs L20, X13 and T26 in `runs/runs.rst`), whose layouts the head rebuilds unchanged,
-and from T27 where named. Flat timing, SLVT, cells and scan come from the project's scripts on
-the development layouts L19, X10 and T21 (T21's sign-off passed every check but `levels`, and its
-power and IR drop left out the lanes' current). Revision B's figures come from X15 and T29, built
-from commit `2cd7668` in a clean clone, where a figure is the flow's it says so.
+Figures come from the sign-off runs of the `make signoff` of `9ec808a` (L21, X16, T37, X17, T38)
+and from the project's scripts in that run, except revision B's top, which is T39 (commit
+`e4923fb`, same checkout; revision A's top there is unchanged, `6_final.def` identical by
+checksum). The lane and crossbar layouts of revision A are those of the earlier sign-off of
+record of `3fdc6dc`, with the same figures.
 
 | target | requirement | revision A | revision B | check |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +28.4 ps, crossbar +25.4 ps; top +2.8 ps (T26), -4.7 ps with the straps at 2.52 um (T27) | crossbar +23.1 ps (X15); top -0.9 ps in the flow (T29, pending) | sign-off `slack` |
-| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +14.7 ps (T26) | crossbar +13.5 ps (X15), top +18.3 ps in the flow | sign-off `slack` |
-| flat timing | no negative slack across the levels | SS func +9.1 / +31.9 ps, FF func +159.8 / +6.2 ps, shift met | not run | `make flat-timing` |
+| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +28.4 ps, crossbar +25.4 ps, top +3.4 ps | crossbar +23.1 ps, top +9.1 ps (T39) | sign-off `slack` |
+| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +11.6 ps | crossbar +13.5 ps, top +11.5 ps (T39) | sign-off `slack` |
+| flat timing | no negative slack across the levels | SS func setup **-6.7 ps** (open), hold +30.3 ps; SS shift +5760.8 / +39.8 ps; FF func +155.4 / +10.6 ps; FF shift +5875.7 / +15.3 ps | SS func setup **-10.3 ps** (open), hold +30.9 ps; SS shift +5738.2 / +35.5 ps; FF func +149.1 / +11.5 ps; FF shift +5869.0 / +11.5 ps (T39) | `make flat-timing` |
 | throughput | 43.2 Gpixel/s | 43.202 Gpixel/s | same netlists | testbench `+test=workload` |
 | latency | at most 150 cycles | 144 cycles for every region and pitch | same netlists | testbench `+test=workload` |
-| SLVT share | at most 35% of cells | 13.4% of 178,251 placed cells | not run | `make levels-summary` |
-| cells, macros | about 280,000 placed, 61 macros | 178,251 placed cells, 61 macros | not run | `make levels-summary` |
-| utilization | lanes 63%, crossbar 52% (B 57%) | lanes 62.0%, crossbar 51.8% placed; 67.1% and 55.5% routed | crossbar 55.8% placed | floorplan check, sign-off `placement` |
-| die area (goals) | lane at most 10,800 um2, crossbar at most 16,100 um2 | 10,476 and 15,126 um2 | crossbar 14,015 um2 | sign-off `goals`, floorplan check |
+| SLVT share | at most 35% of cells | 13.1% of 178,770 placed cells | 12.5% of 179,453 (T39) | `make levels-summary` |
+| cells, macros | about 280,000 placed, 61 macros | 178,770 placed cells, 61 macros | 179,453 (T39), 61 macros | `make levels-summary` |
+| utilization | lanes 63%, crossbar 52% (B 57%) | lanes 62.0%, crossbar 51.8% placed; 67.1% and 55.5% routed | crossbar 55.8% placed, 60.1% routed | floorplan check, sign-off `placement` |
+| die area (goals) | lane at most 10,800 um2, crossbar at most 16,100 um2 | 10,476 and 15,126 um2 | crossbar 14,015 um2 (goal 13,270 to 14,235) | sign-off `goals` |
 | outline | L, notch a third of the width and 40% of the height | 479.808 x 180 um, L of 74,847 um2 | 469.008 x 180 um, L of 73,680 um2, strip 10.8 um | floorplan check |
-| channels | at most 12 um | widest 9.93 um | widest 9.93 um | floorplan check |
-| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%; top VDD 2.13% (T26, open), or 0.97% VDD and 1.63% VSS with the straps at 2.52 um (T27) | crossbar 0.65% (X15) | sign-off `ir` |
-| router DRC | none | 0 at every level | 0 at both levels | sign-off `routing` |
-| port skew | 5% of the period (37.0 ps) | lane 14.4 ps, crossbar 12.6 ps | crossbar 22.8 ps (X15) | sign-off `clocks` |
-| scan | every chain shifts | every chain of each level shifts: 8 of the lane, 8 of the crossbar, 44 of the top (40 of them through the partitions) | not run | `make scan-shift` |
+| channels | at most 12 um | widest 9.93 um | widest 9.93 um | `make levels-summary` |
+| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%, top VDD 0.97% and VSS 1.63%; summed VDD 1.68%, VSS 2.37% | crossbar 0.65%, top VDD 0.92% and VSS 1.63% (T39); summed VDD 1.63%, VSS 2.37% | sign-off `ir`, `make ir-sum` |
+| router DRC, DRC, LVS | none | 0 at every level; `drc` and `lvs` pass | 0; `drc` and `lvs` pass | sign-off `routing`, `drc`, `lvs` |
+| port skew | 5% of the period (37.0 ps) | lane 14.4 ps, crossbar 12.6 ps, top 31.1 ps | crossbar 22.8 ps, top 27.7 ps (T39) | sign-off `clocks` |
+| power (typical, workload) | -- | one copy 564.1 mW (lanes 107.9 mW each, crossbar 116.2 mW) | one copy 563.9 mW (T39) | sign-off `power` |
+| scan | every chain shifts | all 44 chains: 32 through the lanes, 8 through the crossbar, 4 of the top | all 44 chains (T39) | `make scan-shift` |
 | pin comparison | off-edge pins equal, result pins moved by the strip | -- | 1,221 pins compared, 960 equal, 259 moved 10.8 um west in order, supply straps west of the edge equal: passed (`runs/pin_compare_b.txt`) | `scripts/compare_pins.py` |
 | coverage | 90% of lines and branches | 100% at the partitions; 99.6% and 99.3% at the top | same netlists | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, crossbar 27 and 20, top 28 and 20 | same netlists | sign-off `mutants` |
@@ -79,15 +80,12 @@ views of both revisions, with a manifest), `make pin-compare` (revision B's top 
 revision A's), and `make signoff`, which builds both revisions from scratch, runs the sign-off
 command on each level of each, and then the project's own checks for each revision (scan shift
 simulation, flat timing, SLVT share and cell count, utilization and channels, summed IR drop),
-the four-state reset check and the pin comparison.
+the four-state reset check and the pin comparison. `SIGNOFF_RUN_ARGS=--record` renews
+`runs/signoff.csv` from the run, and `SIGNOFF_RUN_ARGS=--release` applies the release bars.
 
-CI now also routes revision B's crossbar and top. On a clean clone of `d923e0b` with an empty
-HOME, on a machine loaded with sign-off runs, `.ci/run` took 40 minutes and stopped at revision
-B's router check (-52.7 ps at the top, mended in `3fdc6dc`); the layout checks of `3fdc6dc` were
-then run step by step on that clone and passed, with the floorplan check's fix of `915a48a`.
-Revision A alone took 20 minutes on an idle machine. The flow's final report of revision B's top
-reads -0.9 ps, listed in `signoff/pending`, so that CI passes on it. No full `.ci/run` of the head
-was made on a clean clone; its steps were run on one as the layouts changed.
+CI routes every level of both revisions. On a clean clone of `9ec808a` with an empty HOME,
+`.ci/run` passed in 1,961 s (33 minutes), on a machine that ran the `make signoff` above at the
+same time.
 
 Tools needed: the sign-off command `signoff`, the ORFS flow in `$FLOW_HOME` with the ASAP7
 platform, OpenROAD, OpenSTA, Yosys, Verilator and KLayout. Synthesis, place and route,
@@ -113,21 +111,29 @@ Closed: the specification, interface, integration notes and review tables; the r
 and the testbench (twelve runs, all passing); the RTL, frozen at `3907fdb`; constraints of every
 level in both modes; the outline with the map beside the lanes (three arrangements of the lane's
 macros, recorded in `runs/outline_a.rst`); floorplan, placement, trees, routing and GDS of every
-level of both revisions with the partitions' views; sign-off of the lane and the crossbar from a
-clean checkout; flat timing (now met), scan shift, SLVT and cells, utilization and channels of
-revision A on the development layouts; revision B's layouts on a strip of 10.8 um, its
-configurations and frozen table, and its pin comparison, which passes; the hand-off views; CI
-through detailed routing of both revisions.
+level of both revisions with the partitions' views; SIGNOFF PASS of every level of revision A and
+of revision B's crossbar from a clean checkout of `9ec808a`, with the top's IR drop met (M7
+straps at an offset of 2.52 um) and its setup met (the routed stage's clock ECO, outline record);
+SIGNOFF PASS of revision B's top at `e4923fb` in the same checkout (T39); scan shift, reset, SLVT
+and cells, utilization and channels and summed IR drop of both revisions; revision B's pin
+comparison, configurations and frozen table; the hand-off views of both revisions on the layouts
+of record (`make handoff`, manifests in `runs/handoff_manifest_a.txt` and
+`runs/handoff_manifest_b.txt`); CI through detailed routing of both revisions.
 
-Open, with figures in `signoff/pending` where a check measured them:
+Open:
 
-* the top's IR drop with the lanes' current: VDD 2.13% at the lanes' supply point on `3fdc6dc`.
-  Sign-off takes a lane's whole current at one point, and the drop there follows where the M7
-  straps of each net stand (outline record). Straps at an offset of 2.52 um pass (VDD 0.97%, VSS
-  1.63%), but that layout missed setup by 4.7 ps at sign-off (`pix_swath` to
-  `u_west.lane_region[7]`) and revision B's tree step stopped on it (no branch of the tree for
-  the map), so the head keeps 3.183 um;
-* revision B's top at -0.9 ps in the flow's final report (`signoff/pending`), and its sign-off,
-  flat timing, scan shift and summed IR; a `--record` run of revision B's crossbar;
-* one `make signoff` of both revisions from a clean checkout of the head, and release 1.0
-  (`signoff run --release` at every level of both revisions).
+* flat timing at the slow corner in the func mode: revision A misses setup by 6.7 ps (TNS
+  -8.4 ps) on `pix_swath` into `u_west.lane_region[14]`, `[5]` and `[0]`, and revision B (T39) by
+  10.3 ps (TNS -527.8 ps) on the reference inputs into `u_south.lane_ref_data[291]` and others. The
+  pixel input's budget counts from the register nearest the mean clock arrival. In flat timing
+  that mean is over the registers of all three levels, and the register chosen arrives at
+  575.6 ps (late, slow corner); the top's own sign-off takes the mean of the top's registers and a
+  register at 565.6 ps, and passes the same path with 3.4 ps. The partitions' registers are thus
+  clocked a little after the top's on average, although the tree step balanced each partition's
+  clock pin to the mean that its views give; a trial at the routed stage (not committed) that
+  takes partition delay buffers out again found nothing to take out by the views' measure. The
+  top's pixel paths need that much more slack, or the partitions' clock pins that much less
+  delay;
+* release 1.0 (`signoff run --release` at every level of both revisions), and one `make signoff`
+  of both revisions from a clean checkout of the final commit: the run of `9ec808a` was followed
+  by revision B's top alone at `e4923fb`.
