@@ -85,7 +85,9 @@ the four-state reset check and the pin comparison. `SIGNOFF_RUN_ARGS=--record` r
 
 CI routes every level of both revisions. On a clean clone of `9ec808a` with an empty HOME,
 `.ci/run` passed in 1,961 s (33 minutes), on a machine that ran the `make signoff` above at the
-same time.
+same time. On a clean clone of `3d5e980`, which differs from the head only in this line, it passed
+in 1,765 s (29 minutes); its router checks read the same slacks as the runs of record (tops
++7.6 ps and +10.0 ps, hold +13.0 ps and +13.6 ps).
 
 Tools needed: the sign-off command `signoff`, the ORFS flow in `$FLOW_HOME` with the ASAP7
 platform, OpenROAD, OpenSTA, Yosys, Verilator and KLayout. Synthesis, place and route,
