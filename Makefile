@@ -136,7 +136,8 @@ $(foreach part,$(PARTITIONS),views-$(part)): views-%:
 	$(MAKE) flow-$*
 	@for corner in slow fast typical; do \
 	  view=$(call RESULTS,$*)/$*_$$corner.lib; \
-	  if [ -f $$view ] && [ $$view -nt $(call RESULTS,$*)/6_final.odb ]; then continue; fi; \
+	  table=$(call RESULTS,$*)/$*_$$corner.latency_by_slew; \
+	  if [ -f $$view ] && [ -f $$table ] && [ $$view -nt $(call RESULTS,$*)/6_final.odb ]; then continue; fi; \
 	  $(MAKE) flow-$* FLOW_TARGET=run FLOW_ARGS="RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl VIEW_CORNER=$$corner" || exit 1; \
 	done
 

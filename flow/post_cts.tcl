@@ -177,8 +177,14 @@ estimate_parasitics -placement
 # PARTITION CLOCK PINS
 # The tree builder balances the top's registers against each partition's latest register, the
 # max_clock_tree_path of its view, while the port budgets of both levels count from the mean
-# arrival. Buffers go onto each partition's clock pin until the mean arrival of its registers,
-# which its views give with the Liberty files, meets that of the top's registers at the slow corner.
+# arrival. Delay buffers go onto each partition's clock pin until the mean arrival of its
+# registers meets that of the top's registers at the slow corner. That mean is the pin's arrival
+# plus the view's mean latency at the slew the pin sees, which the view gives for a set of slews.
+# With BUFx4 buffers alone, one buffer of 45 ps put the crossbar's pin 21.7 ps past its target,
+# and the crossbar's 55 ps slew another 14 ps: flat timing found its registers 40 ps behind the
+# top's, and the mean of all registers, from which the chip's input budgets count, 10 ps behind
+# the top's own (setup -6.7 ps on pix_swath). Each buffer is now the size, from a list, that
+# lands nearest the target, and buffers are added only while they bring the pin nearer.
 proc clock_pin_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin]}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -187,12 +193,56 @@ proc clock_pin_arrival {pin} {
   return [expr {($early + $late) / 2}]
 }
 
+proc clock_pin_slew {pin} {
+  with_output_to_variable text {report_slews -scene slow -digits 3 [get_pins $pin]}
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    utl::error FLW 941 "no slew at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Linear between the table's slews, and along the last two rows beyond them.
+proc latency_at_slew {table slew} {
+  set rows [lsort -real -index 0 $table]
+  set last [expr {[llength $rows] - 1}]
+  set index 0
+  while {$index < $last - 1 && $slew > [lindex $rows [expr {$index + 1}] 0]} {
+    incr index
+  }
+  lassign [lindex $rows $index] s0 l0
+  lassign [lindex $rows [expr {$index + 1}]] s1 l1
+  return [expr {$l0 + ($l1 - $l0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+# The partition's mean register arrival less the top's.
+proc partition_offset {pin table top_mean} {
+  estimate_parasitics -placement
+  return [expr {[clock_pin_arrival $pin] + [latency_at_slew $table [clock_pin_slew $pin]] - $top_mean}]
+}
+
+set delay_masters {}
+foreach size {2 3 4 5 6f 8 10 12f 16f 24} {
+  set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_R]
+  if {$master ne "NULL"} {
+    lappend delay_masters $master
+  }
+}
+
 if {[info exists ::env(BLOCK_VIEW_LATENCIES)]} {
   set top_mean [mean_clock_arrival clk slow]
   foreach {master file} $::env(BLOCK_VIEW_LATENCIES) {
     set stream [open $file]
-    set latency [string trim [read $stream]]
+    set table {}
+    foreach line [split [string trim [read $stream]] "\n"] {
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]] || ![string is double -strict [lindex $line 1]]} {
+        utl::error FLW 942 "$file: '$line' is no slew and latency"
+      }
+      lappend table $line
+    }
     close $stream
+    if {[llength $table] < 2} {
+      utl::error FLW 942 "$file: fewer than two slews"
+    }
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $master} {
         continue
@@ -200,29 +250,45 @@ if {[info exists ::env(BLOCK_VIEW_LATENCIES)]} {
       set pin [$inst getName]/clk
       set iterm [$inst findITerm clk]
       lassign [$iterm getAvgXY] found pin_x pin_y
-      set target [expr {$top_mean - $latency}]
-      set before [clock_pin_arrival $pin]
-      set arrival $before
-      set step 20.0
-      set count 0
-      while {$target - $arrival > $step / 2 && $count < 12} {
-        set name [$inst getName]_clock_delay$count
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+      set before [partition_offset $pin $table $top_mean]
+      set offset $before
+      set chain {}
+      while {$offset < -1.0 && [llength $chain] < 12} {
+        set name [$inst getName]_clock_delay[llength $chain]
+        set buffer [odb::dbInst_create $block [lindex $delay_masters 0] $name]
         set delayed [odb::dbNet_create $block ${name}_net]
         $delayed setSigType CLOCK
-        [$buffer findITerm A] connect [$iterm getNet]
+        set feed [$iterm getNet]
+        [$buffer findITerm A] connect $feed
         $iterm disconnect
         $iterm connect $delayed
         [$buffer findITerm Y] connect $delayed
         $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
-        estimate_parasitics -placement
-        set next [clock_pin_arrival $pin]
-        set step [expr {max(5.0, $next - $arrival)}]
-        set arrival $next
-        incr count
+        set best ""
+        foreach candidate $delay_masters {
+          $buffer swapMaster $candidate
+          set trial [partition_offset $pin $table $top_mean]
+          if {$best eq "" || abs($trial) < abs($best_offset)} {
+            set best $candidate
+            set best_offset $trial
+          }
+        }
+        if {abs($best_offset) >= abs($offset) - 0.5} {
+          $iterm disconnect
+          $iterm connect $feed
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $delayed
+          break
+        }
+        $buffer swapMaster $best
+        set offset $best_offset
+        lappend chain [$best getName]
       }
-      utl::info FLW 935 "$pin: $count delay buffers, clock at [format %.1f $before] now [format %.1f $arrival], target [format %.1f $target]"
+      estimate_parasitics -placement
+      utl::info FLW 935 "$pin: delay buffers [expr {[llength $chain] ? [join $chain ,] : "none"}];\
+        registers' mean [format %.1f $before] ps from the top's before, [format %.1f $offset] ps after,\
+        slew [format %.1f [clock_pin_slew $pin]] ps"
     }
   }
 }

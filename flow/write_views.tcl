@@ -24,6 +24,20 @@ set file [open $::env(RESULTS_DIR)/${design}_$corner.latency w]
 puts $file [format %.1f [mean_clock_arrival clk]]
 close $file
 
+# MEAN CLOCK ARRIVAL BY INPUT SLEW
+# The mean above is for an ideal edge on the clock pin. The top drives the pin through a buffer,
+# and the partition's root buffer is slower on a slower edge: the crossbar's mean rose by 0.3 ps
+# for each ps of slew at the slow corner, and with the 55 ps that a BUFx4 gave its pin, flat timing
+# found its registers 40 ps behind the top's, of which the top had counted 26 ps. One line for
+# each slew in ps, with the mean at that slew, lets the top read the mean at the slew it gives.
+set file [open $::env(RESULTS_DIR)/${design}_$corner.latency_by_slew w]
+foreach slew {0 10 20 30 40 60 80} {
+  set_input_transition $slew [get_ports clk]
+  puts $file [format "%d %.1f" $slew [mean_clock_arrival clk]]
+}
+close $file
+set_input_transition 0 [get_ports clk]
+
 # ABSTRACT
 # Every occupied layer is blocked over the die, grown by the overhang of the rails. On M3 that
 # covers the pins on the north and south edges and leaves the top no way into them, so the layers

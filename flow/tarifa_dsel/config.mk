@@ -11,7 +11,7 @@ BLOCK_VIEW_LEFS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block
 BLOCK_VIEW_SLOW_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib))
 BLOCK_VIEW_FAST_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_fast.lib))
 BLOCK_VIEW_TYPICAL_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_typical.lib))
-export BLOCK_VIEW_LATENCIES = $(foreach block,$(PARTITIONS),$(block) $(call PARTITION_RESULTS,$(block))/$(block)_slow.latency)
+export BLOCK_VIEW_LATENCIES = $(foreach block,$(PARTITIONS),$(block) $(call PARTITION_RESULTS,$(block))/$(block)_slow.latency_by_slew)
 export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/6_final.gds)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
