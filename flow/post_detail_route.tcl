@@ -78,6 +78,63 @@ if {[info exists ::env(INPUT_REGISTER_PORTS)] && $::env(INPUT_REGISTER_PORTS) ne
   }
 }
 
+# PARTITION OUTPUTS WITH SLOW EDGES
+# A partition's output buffer is sized for the load its own constraints give (4 fF), and at the
+# top some results cross the map on M6 alone. Rebuilt at the tree, revision A's top routed
+# u_lane1/res_d2d[39] south around the map, 80 um of wire and 18.3 fF, and sign-off read a slew
+# of 351 ps at the pin against the limit of 320 ps; no repair can put a buffer over the map. A
+# partition output whose slew at the slow corner is over 90% of that limit gets a buffer at the
+# pin, which the legaliser puts in the channel beside the partition, and which then drives the
+# net's loads. The legaliser places it with the repairs below, and the router wires both nets
+# again.
+set output_slew_limit 288.0
+if {[info exists ::env(BLOCK_VIEW_LATENCIES)]} {
+  set block [ord::get_db_block]
+  set partitions [dict keys $::env(BLOCK_VIEW_LATENCIES)]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+        continue
+      }
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      with_output_to_variable text {report_slews -scene slow -digits 3 [get_pins $pin]}
+      if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+        utl::error FLW 943 "no slew at $pin"
+      }
+      set slew [expr {max($rise, $fall)}]
+      if {$slew <= $output_slew_limit} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set name [string map {/ _ . _ [ _ ] _ \\ {}} $pin]_output_buffer
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+      set driven [odb::dbNet_create $block ${name}_net]
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          $load disconnect
+          $load connect $driven
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $driven
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $driven
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr count
+      utl::info FLW 944 "$pin: slew [format %.1f $slew] ps, buffered at the pin"
+    }
+  }
+  utl::info FLW 945 "$count partition outputs buffered at the pin"
+}
+
 # THRESHOLD SWAPS AND SIZES
 # The top's scan_out[34] kept -2.5 ps after the threshold swaps alone.
 repair_timing -setup -sequence vt_swap,sizeup -setup_margin $::env(ROUTED_SETUP_MARGIN)
