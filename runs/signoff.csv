@@ -43,31 +43,31 @@ dsel_xbar_b,timed_endpoints,32196
 dsel_xbar_b,wire_length_um,311320
 tarifa_dsel,bench_gpixel_per_s,43.202
 tarifa_dsel,bench_latency_cycles,144
-tarifa_dsel,cell_area_um2,2249.88
+tarifa_dsel,cell_area_um2,2239.71
 tarifa_dsel,core_area_um2,86275.8
 tarifa_dsel,die_area_um2,86365.4
 tarifa_dsel,excepted_endpoints,350
 tarifa_dsel,exceptions,9
-tarifa_dsel,hold_slack_ns,0.011646
+tarifa_dsel,hold_slack_ns,0.018114
 tarifa_dsel,max_delays_ns,29.4814
 tarifa_dsel,period_ns,0.7407
 tarifa_dsel,power_mw,564.081
-tarifa_dsel,setup_slack_ns,0.003368
+tarifa_dsel,setup_slack_ns,0.005864
 tarifa_dsel,synth_cells,6517
 tarifa_dsel,timed_endpoints,15966
-tarifa_dsel,wire_length_um,268850
+tarifa_dsel,wire_length_um,268519
 tarifa_dsel_b,bench_gpixel_per_s,43.202
 tarifa_dsel_b,bench_latency_cycles,144
-tarifa_dsel_b,cell_area_um2,2276.35
+tarifa_dsel_b,cell_area_um2,2265.54
 tarifa_dsel_b,core_area_um2,84333.8
 tarifa_dsel_b,die_area_um2,84421.4
 tarifa_dsel_b,excepted_endpoints,350
 tarifa_dsel_b,exceptions,9
-tarifa_dsel_b,hold_slack_ns,0.011469
+tarifa_dsel_b,hold_slack_ns,0.016079
 tarifa_dsel_b,max_delays_ns,29.4814
 tarifa_dsel_b,period_ns,0.7407
 tarifa_dsel_b,power_mw,563.936
-tarifa_dsel_b,setup_slack_ns,0.009134
+tarifa_dsel_b,setup_slack_ns,0.010368
 tarifa_dsel_b,synth_cells,6517
 tarifa_dsel_b,timed_endpoints,15966
-tarifa_dsel_b,wire_length_um,267618
+tarifa_dsel_b,wire_length_um,266739
