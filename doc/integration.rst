@@ -240,7 +240,11 @@ the test ports are held low, and in ``shift`` a quarter of the period is 2.5 ns.
 
 The hand-off gives the mean arrival of each clock at the top's registers, one figure a corner, and
 its mode constraints name the register nearest that arrival at the slow corner as the reference
-of every port budget.
+of every port budget. The arrival is for an ideal edge on ``clk``. Inside the block, the
+partitions' means rise with the slew at their clock pins, by 0.27 ps (crossbar) to 0.36 ps (lane)
+for each ps of slew at the slow corner, and the top's tree sizes the buffer on each partition's
+clock pin for the slew it gives there; the top's own sensitivity to the slew on ``clk`` was not
+measured.
 
 Resets
 ------

@@ -248,3 +248,64 @@ A's routed top (a routed-stage step that takes such buffers out again, not commi
 lanes' pins 7 to 15 ps early and the crossbar's 26 ps late by that measure, and took nothing
 out. The flat layout nonetheless clocks the partitions' registers, nine in ten of all, a little
 after the top's. This stays open (README).
+
+Flat timing: partition clock pins at their views' latency by slew (T40 to T42)
+------------------------------------------------------------------------------
+
+A session of the flat timing script on the layouts of ``9ec808a`` (slow corner, func mode)
+took each level's rising-edge registers' mean clock arrival, midway between early and late:
+
+==========  =========  ==============  ==================
+level       registers  mean, 9ec808a   mean, T40 and T41
+==========  =========  ==============  ==================
+top         2,846      527.3 ps        528.6 ps
+each lane   5,433      523.4-530.6 ps  524.7-531.9 ps
+crossbar    7,374      567.9 ps        532.3 ps
+all         31,952     537.3 ps        --
+==========  =========  ==============  ==================
+
+(The right-hand column is revision A's T40.) The crossbar's registers were clocked 40 ps after
+the top's, which moved the mean of all registers, from which flat timing counts the input
+budgets, 10 ps after the top's own. Two causes, both read from the top's logs and a session on
+its routed database:
+
+* The tree step hung BUFx4 delay buffers on each partition's clock pin in steps of about 20 ps
+  until the pin's arrival plus the view's mean latency met the top's mean. One BUFx4 took the
+  crossbar's pin from 271.6 to 316.3 ps against a target of 294.6 ps, 21.7 ps past it; the
+  lanes' pins stayed 6 to 14 ps short.
+* The view's mean latency is for an ideal edge on the clock pin. Written again at a set of input
+  slews, the crossbar's rises from 263.6 ps at 0 to 280.1 ps at 60 ps (slow corner), the lane's
+  from 253.3 to 274.9 ps. On the routed top the crossbar's pin saw 54 to 57 ps of slew (a BUFx4
+  into 12.1 fF) and the lanes' 30 to 32 ps. The pin's arrival plus the ideal-edge latency put
+  the crossbar 25.8 ps after the top's mean (524.7 ps in the flow's extraction); the slew adds
+  about 14 ps, which is the 40 ps that flat timing found.
+
+Commit ``8aece48``: each view also gives its mean latency for input slews of 0 to 80 ps
+(``LEVEL_CORNER.latency_by_slew``), and the tree step sizes each delay buffer, from BUFx2 to
+BUFx24, to the one that lands the partition's mean nearest the top's, counting the latency at
+the slew that the pin then sees; it adds buffers only while they bring the pin nearer
+(``FLW-0935``). The tops were rebuilt from the floorplan, since the views' LEF files were
+written again (same content, newer dates):
+
+* T40 (A): lanes -2.5, -0.3, +2.7 and +1.8 ps from the top's mean (BUFx4, BUFx3, BUFx4,
+  BUFx4), crossbar +5.2 ps (BUFx12f, 22.7 ps of slew), against -27.7 to -31.6 and -15.2 ps
+  without buffers. Flow +9.8 ps, hold +19.2 ps. Flat timing, slow corner, func mode: setup
+  +1.3 ps, hold +31.6 ps (from -6.7 and +30.3 ps).
+* T41 (B): lanes +2.9, +0.4, -0.6 and +2.0 ps (BUFx2, BUFx2, BUFx4, BUFx4), crossbar +2.3 ps
+  (BUFx8, 31.3 ps). Flow +12.0 ps, hold +17.1 ps. Flat timing, slow corner, func mode: setup
+  +3.7 ps, hold +29.6 ps (from -10.3 and +30.9 ps).
+
+Flat timing on T40 and T41 at the other corner and mode: FF func +155.1 / +12.7 ps (A) and
++154.9 / +12.7 ps (B); SS shift +5760.8 / +32.7 ps and +5737.8 / +35.8 ps; FF shift
++5875.8 / +15.3 ps and +5868.9 / +13.5 ps.
+
+A sign-off run of T40 with ``--only`` (every check but drc, lvs and the RTL's) failed
+``electrical`` at the slow corner: 351 ps of slew at ``u_lane1/res_d2d[39]`` against 320 ps.
+Its net crossed the map on M6 southward around it, 80 um of wire and 18.3 fF, from a lane output
+buffer sized for the 4 fF that the lane's constraints give; the next worst, ``res_d2d[50]``,
+read 291 ps in the flow. No repair can put a buffer over the map. Commit ``bff44f5``: the routed
+stage gives a partition output whose slew at the slow corner is over 288 ps (90% of the limit)
+a BUFx4 at its pin, which the legaliser puts in the channel between the lane and the map
+(``FLW-0944``). T42 is revision A's top rebuilt from its routed stage on that commit: two
+outputs buffered, ``res_d2d[39]`` now 20 ps of slew, flow +8.8 ps, hold +19.2 ps. Revision B's
+top, rebuilt from its routed stage too, had no output over the bar, and stays T41.

@@ -107,6 +107,9 @@ T37    2026-12-26  top       GDS, sign-off    +7.6        0           +13.0     
 X17    2026-12-26  xbar B    GDS, sign-off    +22.1       0           +14.1      --                              0          --              revision_b
 T38    2026-12-26  top B     GDS, sign-off    +6.0        0           +15.0      --                              0          --              revision_b
 T39    2026-12-26  top B     GDS, sign-off    +10.0       0           +13.6      --                              0          --              revision_b
+T40    2026-12-26  top       GDS, flat        +9.8        0           +19.2      --                              0          --              outline_a
+T41    2026-12-26  top B     GDS, flat        +12.0       0           +17.1      --                              0          --              outline_a
+T42    2026-12-26  top       GDS, flat        +8.8        0           +19.2      --                              0          --              outline_a
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
 T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so
