@@ -28,7 +28,7 @@ lanes' east ends, against the notch's west edge.
 The block's origin is the south-west corner of its die. It was laid out and signed off as drawn
 (R0) only.
 
-.. Figures from flow/tarifa_dsel at commit 9ec808a; rerun when the outline changes.
+.. Figures from flow/tarifa_dsel at commit c996aea; rerun when the outline changes.
 
 .. list-table::
    :header-rows: 1
@@ -127,24 +127,24 @@ nets, so the chip's grid should reach each of them.
 
 The specification allows a static drop of 3% a rail, 1% inside each partition and 2% in the top.
 Sign-off feeds each net at the M7 straps as an ideal source, so whatever the chip's grid drops
-on the way to the straps comes on top of this share. The sign-off runs of the ``make signoff``
-of commit ``9ec808a`` (revision B's top: commit ``e4923fb``) gave, summed by ``make ir-sum``:
+on the way to the straps comes on top of this share. The sign-off runs of the release
+``make signoff`` of commit ``c996aea`` gave, summed by ``make ir-sum``:
 
 =========  ==============  ==============  ==============  ==============
 level      A, VDD          A, VSS          B, VDD          B, VSS
 =========  ==============  ==============  ==============  ==============
 lane       0.71%           0.73%           0.71%           0.73%
-crossbar   0.61%           0.59%           0.66%           0.60%
-top        0.97%           1.63%           0.92%             1.63%         
-summed     1.68%           2.37%           1.63%             2.37%         
+crossbar   0.61%           0.58%           0.65%           0.60%
+top        0.92%           1.63%           0.92%           1.63%
+summed     1.63%           2.37%           1.63%           2.37%
 =========  ==============  ==============  ==============  ==============
 
 Sign-off takes each partition's whole current at one point of each net, and the top's drop at
 a lane's point follows where the nearest M7 strap of that net stands: at an offset of 3.183 um
 the top's VDD dropped 2.13%; at 2.52 um both nets' straps end just west of the points.
 
-On those layouts sign-off's power of one copy at the workload is 564.1 mW (revision A) at the
-typical corner, with 107.9 mW for each lane and 116.2 mW for the crossbar. It rests in part on
+On those layouts sign-off's power of one copy at the workload is 563.5 mW (revision A; 563.7 mW
+for revision B) at the typical corner, with 107.9 mW for each lane and 116.2 mW for the crossbar. It rests in part on
 an assumed SRAM power (see Estimated and unchecked).
 
 Clocks and port budgets
@@ -325,7 +325,7 @@ bits       level                               chains  flops a chain          cl
 43         top, register port                  1       38                     ``host_clk``
 =========  ==================================  ======  =====================  ============
 
-The lengths are those of the layouts of commit ``9ec808a``, in both revisions. Whether a chain
+The lengths are those of the layouts of commit ``c996aea``, in both revisions. Whether a chain
 inverts depends on
 its flops and on the inverters of repair, so the list of lengths and polarities is taken from
 the scan shift check (``make scan-shift``) on the layout that the chip receives. A load of the
@@ -354,7 +354,7 @@ die height, notch's corner      unchanged
 ==============================  ==========================================================
 
 Since the RTL is the same, ``ID`` reads ``0x0D5E_0A01`` in both, and it cannot tell the
-revisions apart. The pin comparison of the ``make signoff`` of commit ``9ec808a`` passed: 1,221
+revisions apart. The pin comparison of the release ``make signoff`` of commit ``c996aea`` passed: 1,221
 pins compared, 960 equal, 259 result pins moved 10.8 um west in order on M4, and each supply
 net's straps west of the edge equal, with two of each gone with the strip.
 
@@ -372,15 +372,13 @@ Estimated and unchecked
 * The kit's extraction rules hold one RC corner, so the three parasitics files of a level are one
   extraction.
 * The pin comparison leaves out blockages, antenna data and whether the abstracts match the GDS.
-* Flat timing across the levels of revision A misses setup by 6.7 ps at the slow corner in the
-  func mode, on ``pix_swath`` into ``u_west.lane_region[14]``: it counts the input's budget from
-  the register nearest the mean arrival of all registers, 10 ps later than the one nearest the
-  top's own mean, from which the top's sign-off counts and passes with 3.4 ps. Revision B misses
-  by 10.3 ps on the reference inputs (``u_south.lane_ref_data[291]`` and others), with the same
-  cause (19 ps). The chip should time the pixel and reference inputs against the flat figures
-  until this is closed.
-* The sign-off figures quoted here come from the layouts of commit ``9ec808a`` (revision B's top:
-  ``e4923fb``); the outline table's figures are the flow's settings.
+* Flat timing across the levels meets every corner and mode in both revisions, but with little
+  room at the slow corner in the func mode (setup +1.8 ps in revision A and +3.7 ps in revision B). It counts the chip's input budgets from the
+  register nearest the mean arrival of all registers, and the top's tree balances each
+  partition's mean to the top's own at the slow corner only; the fast corner was not balanced
+  on its own.
+* The sign-off figures quoted here come from the layouts of commit ``c996aea``, released as 1.0;
+  the outline table's figures are the flow's settings.
 * Not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop,
   clock slew (no limit is set) and antennas (ASAP7 has no antenna rules).
 * A mirrored or rotated placement of the block is not checked.

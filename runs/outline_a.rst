@@ -309,3 +309,24 @@ a BUFx4 at its pin, which the legaliser puts in the channel between the lane and
 (``FLW-0944``). T42 is revision A's top rebuilt from its routed stage on that commit: two
 outputs buffered, ``res_d2d[39]`` now 20 ps of slew, flow +8.8 ps, hold +19.2 ps. Revision B's
 top, rebuilt from its routed stage too, had no output over the bar, and stays T41.
+
+Release 1.0: the make signoff of c996aea (L21, X16, T42, X17, T41)
+------------------------------------------------------------------
+
+``make signoff SIGNOFF_RUN_ARGS=--release`` on a clean checkout of ``c996aea``, with an empty
+build folder and an empty HOME, built both revisions and signed off every level with the
+release bars in 3 h 27 min (12,393 s) (excerpt: ``runs/signoff_release_c996aea.txt``). Both tops'
+``6_final.def`` equal those of T42 and T41 by checksum, the lane and crossbar layouts those of
+L21, X16 and X17::
+
+    SIGNOFF PASS dsel_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dsel_xbar: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tarifa_dsel: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dsel_xbar_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tarifa_dsel_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed at every level against ``runs/signoff.csv`` of ``6787d63``. Revision A's top:
+setup +5.9 ps, hold +18.1 ps, IR drop VDD 0.92% and VSS 1.63%, port skew 33.0 ps, 563.5 mW.
+Revision B's top: setup +10.4 ps, hold +16.1 ps, IR drop VDD 0.92% and VSS 1.63%, port skew
+27.7 ps, 563.7 mW; its crossbar +23.1 / +13.5 ps, 0.65%, 22.8 ps, 116.0 mW. The project's
+scripts in the same run: scan shift of all 44 chains in both revisions; reset check; levels-summary 179,342 placed cells and SLVT 13.0% (A), 179,428 and 12.5% (B), widest channel 9.93 um; ir-sum VDD 1.63% and VSS 2.37% in both; flat timing at the slow corner, func mode, setup +1.8 ps and hold +32.1 ps (A), +3.7 and +29.6 ps (B), and every other corner and mode met (README); pin comparison passed (1,221 compared, 960 equal, 259 moved 10.8 um), and failed on the moved-pin input as it must.

@@ -14,48 +14,40 @@ netlists and the same lane layout.
 
 ![Routed top level, revision A](runs/tarifa_dsel_routed.png)
 
-**Status:** `make signoff SIGNOFF_RUN_ARGS=--record` on a clean checkout of commit `9ec808a`
-(runs L21, X16, T37, X17 and T38 in `runs/runs.rst`) built both revisions and ran for 2 h 49 min.
-It gave SIGNOFF PASS for `dsel_lane`, `dsel_xbar` and `tarifa_dsel` (revision A, every level) and
-for `dsel_xbar_b`, and SIGNOFF FAIL for `tarifa_dsel_b` on port skew alone (a reference register
-45.3 ps past the mean, against 37.0 ps). Commit `e4923fb` mends the routed stage's clock ECO that
-caused it; revision B's top rebuilt at that commit in the same checkout (T39) gives SIGNOFF PASS
-(30 checks, `frozen` among them). The project's scripts passed on both revisions (scan shift,
-reset, SLVT and cells, utilization and channels, summed IR drop, pin comparison) except flat
-timing at the slow corner in the func mode: revision A misses setup by 6.7 ps at
-`u_west.lane_region[14]` and revision B by 10.3 ps at `u_south.lane_ref_data[291]`, where flat
-timing counts the input's budget from a register 10 ps (A) and 19 ps (B) later than the top's own
-sign-off does (open, below). The outline with the map beside the lanes holds lanes at 62.0% and
-the crossbar at 51.8% after placement (targets 63% and 52%), revision B's crossbar at 55.8% (57%
-within two points), every channel at most 9.93 um. Release 1.0 (`--release`) has not been run.
-The RTL is frozen at commit `3907fdb`.
+**Status: release 1.0.** `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of
+commit `c996aea` with an empty build folder built both revisions (runs L21, X16, T42, X17 and
+T41 in `runs/runs.rst`; the layouts equal those runs by checksum) and ran for 3 h 27 min (12,393 s). With the
+release bars applied at every level it gave SIGNOFF PASS for `dsel_lane`, `dsel_xbar` and
+`tarifa_dsel` (revision A) and for `dsel_xbar_b` and `tarifa_dsel_b` (revision B, with `frozen` ports and pin order against revision A). The project's scripts in that run all passed on both revisions: scan shift of all 44 chains, the four-state reset check, flat timing at both corners in both modes, SLVT share and cells, utilization and channels, summed IR drop, and the pin comparison (which also failed, as it must, on its input with one pin moved a track). The
+outline with the map beside the lanes holds lanes at 62.0% and the crossbar at 51.8% after
+placement (targets 63% and 52%), revision B's crossbar at 55.8% (57% within two points), every
+channel at most 9.93 um. The RTL is frozen at commit `3907fdb`. Later commits change only
+records, pictures and this file.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the `make signoff` of `9ec808a` (L21, X16, T37, X17, T38)
-and from the project's scripts in that run, except revision B's top, which is T39 (commit
-`e4923fb`, same checkout; revision A's top there is unchanged, `6_final.def` identical by
-checksum). The lane and crossbar layouts of revision A are those of the earlier sign-off of
-record of `3fdc6dc`, with the same figures.
+Figures come from the sign-off runs and the project's scripts of the `make signoff --release` of
+`c996aea` (L21, X16, T42, X17, T41). The lane and crossbar layouts are unchanged since the
+sign-off of record of `3fdc6dc`, with the same figures.
 
 | target | requirement | revision A | revision B | check |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +28.4 ps, crossbar +25.4 ps, top +3.4 ps | crossbar +23.1 ps, top +9.1 ps (T39) | sign-off `slack` |
-| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +11.6 ps | crossbar +13.5 ps, top +11.5 ps (T39) | sign-off `slack` |
-| flat timing | no negative slack across the levels | SS func setup **-6.7 ps** (open), hold +30.3 ps; SS shift +5760.8 / +39.8 ps; FF func +155.4 / +10.6 ps; FF shift +5875.7 / +15.3 ps | SS func setup **-10.3 ps** (open), hold +30.9 ps; SS shift +5738.2 / +35.5 ps; FF func +149.1 / +11.5 ps; FF shift +5869.0 / +11.5 ps (T39) | `make flat-timing` |
+| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +28.4 ps, crossbar +25.4 ps, top +5.9 ps | crossbar +23.1 ps, top +10.4 ps | sign-off `slack` |
+| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +18.1 ps | crossbar +13.5 ps, top +16.1 ps | sign-off `slack` |
+| flat timing | no negative slack across the levels | SS func setup +1.8 ps, hold +32.1 ps; SS shift +5760.8 / +32.7 ps; FF func +156.6 / +12.7 ps; FF shift +5875.8 / +15.3 ps | SS func setup +3.7 ps, hold +29.6 ps; SS shift +5737.8 / +35.8 ps; FF func +154.9 / +12.7 ps; FF shift +5868.9 / +13.5 ps | `make flat-timing` |
 | throughput | 43.2 Gpixel/s | 43.202 Gpixel/s | same netlists | testbench `+test=workload` |
 | latency | at most 150 cycles | 144 cycles for every region and pitch | same netlists | testbench `+test=workload` |
-| SLVT share | at most 35% of cells | 13.1% of 178,770 placed cells | 12.5% of 179,453 (T39) | `make levels-summary` |
-| cells, macros | about 280,000 placed, 61 macros | 178,770 placed cells, 61 macros | 179,453 (T39), 61 macros | `make levels-summary` |
+| SLVT share | at most 35% of cells | 13.0% of 179,342 placed cells | 12.5% of 179,428 | `make levels-summary` |
+| cells, macros | about 280,000 placed, 61 macros | 179,342 placed cells, 61 macros | 179,428 placed cells, 61 macros | `make levels-summary` |
 | utilization | lanes 63%, crossbar 52% (B 57%) | lanes 62.0%, crossbar 51.8% placed; 67.1% and 55.5% routed | crossbar 55.8% placed, 60.1% routed | floorplan check, sign-off `placement` |
 | die area (goals) | lane at most 10,800 um2, crossbar at most 16,100 um2 | 10,476 and 15,126 um2 | crossbar 14,015 um2 (goal 13,270 to 14,235) | sign-off `goals` |
 | outline | L, notch a third of the width and 40% of the height | 479.808 x 180 um, L of 74,847 um2 | 469.008 x 180 um, L of 73,680 um2, strip 10.8 um | floorplan check |
 | channels | at most 12 um | widest 9.93 um | widest 9.93 um | `make levels-summary` |
-| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%, top VDD 0.97% and VSS 1.63%; summed VDD 1.68%, VSS 2.37% | crossbar 0.65%, top VDD 0.92% and VSS 1.63% (T39); summed VDD 1.63%, VSS 2.37% | sign-off `ir`, `make ir-sum` |
+| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%, top VDD 0.92% and VSS 1.63%; summed VDD 1.63%, VSS 2.37% | crossbar 0.65%, top VDD 0.92% and VSS 1.63%; summed VDD 1.63%, VSS 2.37% | sign-off `ir`, `make ir-sum` |
 | router DRC, DRC, LVS | none | 0 at every level; `drc` and `lvs` pass | 0; `drc` and `lvs` pass | sign-off `routing`, `drc`, `lvs` |
-| port skew | 5% of the period (37.0 ps) | lane 14.4 ps, crossbar 12.6 ps, top 31.1 ps | crossbar 22.8 ps, top 27.7 ps (T39) | sign-off `clocks` |
-| power (typical, workload) | -- | one copy 564.1 mW (lanes 107.9 mW each, crossbar 116.2 mW) | one copy 563.9 mW (T39) | sign-off `power` |
-| scan | every chain shifts | all 44 chains: 32 through the lanes, 8 through the crossbar, 4 of the top | all 44 chains (T39) | `make scan-shift` |
+| port skew | 5% of the period (37.0 ps) | lane 14.4 ps, crossbar 12.6 ps, top 33.0 ps | crossbar 22.8 ps, top 27.7 ps | sign-off `clocks` |
+| power (typical, workload) | -- | one copy 563.5 mW (lanes 107.9 mW each, crossbar 116.2 mW) | one copy 563.7 mW (crossbar 116.0 mW) | sign-off `power` |
+| scan | every chain shifts | all 44 chains: 32 through the lanes, 8 through the crossbar, 4 of the top | all 44 chains | `make scan-shift` |
 | pin comparison | off-edge pins equal, result pins moved by the strip | -- | 1,221 pins compared, 960 equal, 259 moved 10.8 um west in order, supply straps west of the edge equal: passed (`runs/pin_compare_b.txt`) | `scripts/compare_pins.py` |
 | coverage | 90% of lines and branches | 100% at the partitions; 99.6% and 99.3% at the top | same netlists | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, crossbar 27 and 20, top 28 and 20 | same netlists | sign-off `mutants` |
@@ -83,11 +75,11 @@ simulation, flat timing, SLVT share and cell count, utilization and channels, su
 the four-state reset check and the pin comparison. `SIGNOFF_RUN_ARGS=--record` renews
 `runs/signoff.csv` from the run, and `SIGNOFF_RUN_ARGS=--release` applies the release bars.
 
-CI routes every level of both revisions. On a clean clone of `9ec808a` with an empty HOME,
-`.ci/run` passed in 1,961 s (33 minutes), on a machine that ran the `make signoff` above at the
-same time. On a clean clone of `3d5e980`, which differs from the head only in this line, it passed
-in 1,765 s (29 minutes); its router checks read the same slacks as the runs of record (tops
-+7.6 ps and +10.0 ps, hold +13.0 ps and +13.6 ps).
+CI routes every level of both revisions. On a clean clone of `b8ef316` with an empty HOME,
+`.ci/run` passed in 2,548 s (42 minutes) on a machine that ran the release `make signoff` at the
+same time; alone, on a clean clone of `3d5e980`, it took 1,765 s (29 minutes). Its router checks
+read the slacks of the runs of record: lane +23.8 ps, crossbar +23.1 ps, top +8.8 ps, revision
+B's crossbar +22.1 ps and top +12.0 ps (hold +13.4 to +19.2 ps), 0 router violations.
 
 Tools needed: the sign-off command `signoff`, the ORFS flow in `$FLOW_HOME` with the ASAP7
 platform, OpenROAD, OpenSTA, Yosys, Verilator and KLayout. Synthesis, place and route,
@@ -113,29 +105,29 @@ Closed: the specification, interface, integration notes and review tables; the r
 and the testbench (twelve runs, all passing); the RTL, frozen at `3907fdb`; constraints of every
 level in both modes; the outline with the map beside the lanes (three arrangements of the lane's
 macros, recorded in `runs/outline_a.rst`); floorplan, placement, trees, routing and GDS of every
-level of both revisions with the partitions' views; SIGNOFF PASS of every level of revision A and
-of revision B's crossbar from a clean checkout of `9ec808a`, with the top's IR drop met (M7
-straps at an offset of 2.52 um) and its setup met (the routed stage's clock ECO, outline record);
-SIGNOFF PASS of revision B's top at `e4923fb` in the same checkout (T39); scan shift, reset, SLVT
-and cells, utilization and channels and summed IR drop of both revisions; revision B's pin
-comparison, configurations and frozen table; the hand-off views of both revisions on the layouts
-of record (`make handoff`, manifests in `runs/handoff_manifest_a.txt` and
-`runs/handoff_manifest_b.txt`); CI through detailed routing of both revisions.
+level of both revisions with the partitions' views; SIGNOFF PASS with the release bars at every level of both revisions from a clean checkout of `c996aea` (release 1.0), with the tops' IR drop met (M7 straps at an offset of 2.52 um) and their setup met (the routed stage's clock ECO and partition-output buffers, outline record); flat timing at both corners
+in both modes, in both revisions, after the tree step's partition clock pins were balanced at
+their views' latency by slew (`runs/outline_a.rst`, section "Flat timing: partition clock pins
+at their views' latency by slew"); scan shift, reset, SLVT and cells, utilization and channels
+and summed IR drop of both revisions; revision B's pin comparison, configurations and frozen
+table; the hand-off views of both revisions on the released layouts (`make handoff`, manifests
+in `runs/handoff_manifest_a.txt` and `runs/handoff_manifest_b.txt`); CI through detailed routing
+of both revisions.
 
 Open:
 
-* flat timing at the slow corner in the func mode: revision A misses setup by 6.7 ps (TNS
-  -8.4 ps) on `pix_swath` into `u_west.lane_region[14]`, `[5]` and `[0]`, and revision B (T39) by
-  10.3 ps (TNS -527.8 ps) on the reference inputs into `u_south.lane_ref_data[291]` and others. The
-  pixel input's budget counts from the register nearest the mean clock arrival. In flat timing
-  that mean is over the registers of all three levels, and the register chosen arrives at
-  575.6 ps (late, slow corner); the top's own sign-off takes the mean of the top's registers and a
-  register at 565.6 ps, and passes the same path with 3.4 ps. The partitions' registers are thus
-  clocked a little after the top's on average, although the tree step balanced each partition's
-  clock pin to the mean that its views give; a trial at the routed stage (not committed) that
-  takes partition delay buffers out again found nothing to take out by the views' measure. The
-  top's pixel paths need that much more slack, or the partitions' clock pins that much less
-  delay;
-* release 1.0 (`signoff run --release` at every level of both revisions), and one `make signoff`
-  of both revisions from a clean checkout of the final commit: the run of `9ec808a` was followed
-  by revision B's top alone at `e4923fb`.
+Nothing of the requirements' targets is open at release 1.0. Weaknesses that stay, with their
+figures:
+
+* flat timing meets the slow corner in the func mode with little room (revision A +1.8 ps,
+  revision B +3.7 ps); the partitions' mean clock arrivals are balanced to the top's at the
+  slow corner only;
+* the lanes are placed at 62.0% against the 63% target (within the two points that the outline
+  allows);
+* every path into or out of an SRAM is an estimate (typical-only views, derated 10%), the SRAM
+  macros have no GDS, and the sign-off power and IR drop rest on assumed SRAM power;
+* sign-off's `drc` ran its deck on a sample of each level's windows, as its notes say (lane 36
+  of 116, crossbar 36 of 165, top 183 of 912; revision B crossbar 36 of 154, top 179 of 893),
+  and a mirrored or rotated placement of the block is not checked;
+* not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop
+  and clock slew (see `doc/integration.rst`, section "Estimated and unchecked").
