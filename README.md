@@ -22,7 +22,8 @@ release bars applied at every level it gave SIGNOFF PASS for `dsel_lane`, `dsel_
 outline with the map beside the lanes holds lanes at 62.0% and the crossbar at 51.8% after
 placement (targets 63% and 52%), revision B's crossbar at 55.8% (57% within two points), every
 channel at most 9.93 um. The RTL is frozen at commit `3907fdb`. Later commits change only
-records, pictures and this file.
+records, pictures, the hand-off manifests (built in the release checkout), the integration notes
+and this file; tag `v1.0` names `c996aea`.
 
 ## Targets and results
 
