@@ -204,4 +204,25 @@ placed-views:
 	    || { tail -5 $(PLACED_VIEWS)/$$level.log; exit 1; }; \
 	done
 
+# RELEASE 1.1 SOURCES
+# Release 1.1 is a functional ECO on the 1.0 layouts. rtl/, model/ and tb/ stay as released in
+# 1.0, and the patches in eco/, taken in name order, are applied to a copy of them. The copy is
+# made again only when a source or a patch changes in content.
+ECO_SOURCES := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/inputs.sha256
+
+$(ECO_SOURCES)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f)) > $@.new
+	@if cmp -s $@.new $@ && [ -d $(@D)/rtl ]; then rm $@.new; exit 0; fi; \
+	rm -rf $(@D)/rtl $(@D)/model $(@D)/tb; \
+	cp -r rtl model tb $(@D)/; \
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 --batch -d $(@D) < $$patch || { echo "eco-sources: $$patch does not apply"; rm -f $@.new; exit 1; }; \
+	done; \
+	mv $@.new $@; echo "eco-sources: $(ECO_PATCHES) applied in $(@D)"
+
 include handoff.mk
