@@ -20,6 +20,15 @@ RTL_tarifa_dsel = $(RTL_COMMON) $(sort $(wildcard rtl/dsel_top_*.sv)) rtl/tarifa
 RESETS_dsel_lane := rst_n
 RESETS_dsel_xbar := rst_n
 
+# Release 1.1's lane is synthesized from the patched copy of the sources (make eco-sources) for
+# its functional ECO, under a name of its own and with the lane's top and constraints.
+SYNTH_LEVELS := $(LEVELS) dsel_lane_eco
+RTL_dsel_lane_eco = $(addprefix build/eco/src/,$(RTL_dsel_lane))
+RESETS_dsel_lane_eco := rst_n
+TOP_dsel_lane_eco := dsel_lane
+SOURCES_dsel_lane_eco := build/eco/src/inputs.sha256
+synth_top = $(or $(TOP_$(1)),$(1))
+
 # The top sees its partitions as black boxes, declared from their RTL ports alone.
 BLACKBOXES_tarifa_dsel := dsel_lane dsel_xbar
 BOXED_tarifa_dsel := rtl/dsel_lane.sv rtl/dsel_xbar.sv
@@ -58,7 +67,7 @@ $(SYNTH_BUILD)/lint/cells.sv:
 	@mkdir -p $(@D)
 	@printf '%s\n' 'module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);' 'endmodule' > $@
 
-lint_command = $(GATESYN) lint --top $(1) --rules chip --empty-blackboxes \
+lint_command = $(GATESYN) lint --top $(call synth_top,$(1)) --rules chip --empty-blackboxes \
   --ours $(SYNTH_BUILD)/lint/cells.sv $(foreach box,$(BOXES_$(1)),--ours $(box)) \
   $(foreach model,$(wildcard macros/*.sv),--ours $(model)) \
   $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(RTL_$(1))
@@ -74,11 +83,11 @@ $(SYNTH_BUILD)/$(1)/boxes.sv: FORCE
 	@python3 tools/port_stub.py $$(@D)/ports.json $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(SYNTH_BUILD)/$(1)/inputs.sha256: FORCE $(BOXES_$(1))
+$(SYNTH_BUILD)/$(1)/inputs.sha256: FORCE $(BOXES_$(1)) $(SOURCES_$(1))
 	@mkdir -p $$(@D)
 	@{ $(GATESYN) --version; \
 	   echo "$$(STDCELL_LIBS) | $$(MACRO_LIBS) | $$(DONT_USE) | $(BLACKBOXES_$(1)) | $(RESETS_$(1))"; \
-	   sha256sum tools/synth.tcl constraints/$(1).sdc /opt/signoff/sdc.tcl $$(RTL_$(1)) $(BOXES_$(1)) \
+	   sha256sum tools/synth.tcl constraints/$(call synth_top,$(1)).sdc /opt/signoff/sdc.tcl $$(RTL_$(1)) $(BOXES_$(1)) \
 	     $$(STDCELL_LIBS) $$(MACRO_LIBS) $$(SYNTH_LEFS) $(ASAP7)/setRC.tcl; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
@@ -88,12 +97,12 @@ $(SYNTH_BUILD)/$(1)/synth.v: $(SYNTH_BUILD)/$(1)/inputs.sha256 $(SYNTH_BUILD)/li
 	  || { cat $(SYNTH_BUILD)/$(1)/lint.log; exit 1; }
 	@echo "synthesis of $(1), log in $(SYNTH_BUILD)/$(1)/synth.log"
 	@rm -rf $(SYNTH_BUILD)/$(1)/stages
-	@SYNTH_TOP=$(1) \
+	@SYNTH_TOP=$(call synth_top,$(1)) \
 	SYNTH_OUT=$(SYNTH_BUILD)/$(1) \
 	SYNTH_RTL="$$(RTL_$(1)) $(BOXES_$(1))" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
 	SYNTH_RESETS="$(RESETS_$(1))" \
-	SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_SDC=constraints/$(call synth_top,$(1)).sdc \
 	SYNTH_LIBS="$$(STDCELL_LIBS)" \
 	SYNTH_MACRO_LIBS="$$(MACRO_LIBS)" \
 	SYNTH_LEFS="$$(SYNTH_LEFS)" \
@@ -109,7 +118,7 @@ synth-$(1): $(SYNTH_BUILD)/$(1)/synth.v
 lint-$(1): $(SYNTH_BUILD)/lint/cells.sv $(BOXES_$(1))
 	$$(call lint_command,$(1))
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
 
 # LAYOUT
 # The netlist goes in as the flow's synthesis result. A new netlist or SDC removes 1_synth.odb, so
@@ -126,6 +135,10 @@ flow_make = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 # The top's nets into and over the partitions keep their drivers (noise.tcl).
 flow-tarifa_dsel: export LAYOUT_TOOL_TCL := $(abspath tools/noise.tcl)
+
+# The lane's functional ECO changes the routed layout to its target netlist (eco_netlist.tcl).
+ECO_NETLIST_TCL := tools/eco_netlist.tcl
+eco-lane: export ECO_NETLIST_TCL := $(abspath tools/eco_netlist.tcl)
 
 define flow_rules
 .PHONY: flow-$(1)
