@@ -225,4 +225,47 @@ $(ECO_SOURCES)/inputs.sha256: FORCE
 	done; \
 	mv $@.new $@; echo "eco-sources: $(ECO_PATCHES) applied in $(@D)"
 
+# RELEASE 1.1 LANE
+# The functional ECO works on the rebuilt routed lane of 1.0 and writes the flow variant eco, so
+# that the 1.0 lane's results and views, from which the 1.0 tops are built, are never rewritten.
+# The target netlist is the routed lane's own with the score registers' fan-in cones taken from
+# the patched synthesis. The ECO is done again only when one of its inputs changes in content.
+ECO_LANE_BUILD := build/eco/lane
+ECO_LANE_RESULTS := build/flow/dsel_lane/results/asap7/dsel_lane/eco
+ECO_LANE_BASE := $(call RESULTS,dsel_lane)
+ECO_LANE_REGISTERS := 'u_array.g_delay[[]4[]].delayed*' 'u_absolute.g_delay[[]5[]].delayed*' 'u_d2d.d2d_score*'
+ECO_LANE_LEFS := $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeregfile_32x46.lef
+ECO_LANE_FROZEN := signoff/dsel_lane_eco_frozen.toml
+
+.PHONY: eco-lane
+eco-lane: views-dsel_lane $(SYNTH_BUILD)/dsel_lane_eco/synth.v
+	@mkdir -p $(ECO_LANE_BUILD) $(ECO_LANE_RESULTS)
+	@sha256sum $(ECO_LANE_BASE)/6_final.def $(SYNTH_BUILD)/dsel_lane_eco/synth.v $(SYNTH_BUILD)/dsel_lane/synth.v \
+	  flow/eco_cones.py flow/eco_lane.tcl flow/write_views.tcl $(ECO_NETLIST_TCL) flow/dsel_lane/config.mk flow/common.mk \
+	  > $(ECO_LANE_BUILD)/inputs.sha256.new
+	@if cmp -s $(ECO_LANE_BUILD)/inputs.sha256.new $(ECO_LANE_BUILD)/inputs.sha256 \
+	  && [ -f $(ECO_LANE_RESULTS)/dsel_lane_typical.latency_by_slew ]; then \
+	  rm $(ECO_LANE_BUILD)/inputs.sha256.new; echo "eco-lane: up to date"; exit 0; fi; \
+	set -e; rm -f $(ECO_LANE_BUILD)/inputs.sha256; \
+	python3 flow/eco_cones.py --new $(SYNTH_BUILD)/dsel_lane_eco/synth.v --old $(ECO_LANE_BASE)/6_final.v \
+	  --base $(SYNTH_BUILD)/dsel_lane/synth.v --lef $(ECO_LANE_LEFS) --registers $(ECO_LANE_REGISTERS) \
+	  --target $(ECO_LANE_BUILD)/target.v --report $(ECO_LANE_BUILD)/cones.json; \
+	cp $(ECO_LANE_BASE)/6_final.odb $(ECO_LANE_RESULTS)/6_eco_start.odb; \
+	cp $(ECO_LANE_BASE)/6_final.sdc $(ECO_LANE_RESULTS)/6_eco_start.sdc; \
+	$(call flow_make,dsel_lane) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_lane.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_TARGET_NETLIST=$(abspath $(ECO_LANE_BUILD)/target.v) run > $(ECO_LANE_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_LANE_BUILD)/eco.log; exit 1; }; \
+	grep -E "FLW-095[35]" $(ECO_LANE_BUILD)/eco.log; \
+	cp $(ECO_LANE_RESULTS)/6_1_fill.sdc $(ECO_LANE_RESULTS)/6_final.sdc; \
+	$(call flow_make,dsel_lane) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_LANE_BUILD)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_LANE_BUILD)/finish.log; exit 1; }; \
+	for corner in slow fast typical; do \
+	  $(call flow_make,dsel_lane) FLOW_VARIANT=eco FLOW_TARGET=run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner run > $(ECO_LANE_BUILD)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_LANE_BUILD)/views_$$corner.log; exit 1; }; \
+	done; \
+	python3 flow/eco_frozen.py --removed $(ECO_LANE_RESULTS)/6_eco_removed.txt --check $(ECO_LANE_FROZEN); \
+	mv $(ECO_LANE_BUILD)/inputs.sha256.new $(ECO_LANE_BUILD)/inputs.sha256
+
 include handoff.mk
