@@ -268,4 +268,34 @@ eco-lane: views-dsel_lane $(SYNTH_BUILD)/dsel_lane_eco/synth.v
 	python3 flow/eco_frozen.py --removed $(ECO_LANE_RESULTS)/6_eco_removed.txt --check $(ECO_LANE_FROZEN); \
 	mv $(ECO_LANE_BUILD)/inputs.sha256.new $(ECO_LANE_BUILD)/inputs.sha256
 
+# RELEASE 1.1 TOPS
+# Each revision's top starts from its 1.0 layout and is timed again with the lane's ECO views, as
+# the flow variant eco (revision A) or revision_b_eco. A miss that the new views cause is repaired
+# on the routed top (flow/eco_top.tcl); the GDS is merged again with the lane's ECO layout.
+ECO_TOP_VARIANT = $(if $(filter b,$(REVISION)),revision_b_eco,eco)
+ECO_TOP_BASE = $(call RESULTS,tarifa_dsel)
+ECO_TOP_RESULTS = build/flow/tarifa_dsel/results/asap7/tarifa_dsel/$(ECO_TOP_VARIANT)
+ECO_TOP_BUILD = build/eco/top_$(REVISION)
+eco_top_make = $(call flow_make,tarifa_dsel) REVISION=$(REVISION) LANE_VARIANT=eco FLOW_VARIANT=$(ECO_TOP_VARIANT)
+
+.PHONY: eco-top
+eco-top: eco-lane
+	@mkdir -p $(ECO_TOP_BUILD) $(ECO_TOP_RESULTS)
+	@sha256sum $(ECO_TOP_BASE)/6_final.def $(ECO_LANE_RESULTS)/6_final.def $(ECO_LANE_RESULTS)/dsel_lane_*.lib \
+	  $(ECO_LANE_RESULTS)/dsel_lane.lef flow/eco_top.tcl flow/tarifa_dsel/config.mk flow/common.mk \
+	  > $(ECO_TOP_BUILD)/inputs.sha256.new
+	@if cmp -s $(ECO_TOP_BUILD)/inputs.sha256.new $(ECO_TOP_BUILD)/inputs.sha256 && [ -f $(ECO_TOP_RESULTS)/6_final.gds ]; then \
+	  rm $(ECO_TOP_BUILD)/inputs.sha256.new; echo "eco-top: revision $(REVISION) up to date"; exit 0; fi; \
+	set -e; rm -f $(ECO_TOP_BUILD)/inputs.sha256; \
+	cp $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_RESULTS)/6_eco_start.odb; \
+	cp $(ECO_TOP_BASE)/6_final.sdc $(ECO_TOP_RESULTS)/6_eco_start.sdc; \
+	cp $(ECO_TOP_BASE)/6_final.spef $(ECO_TOP_RESULTS)/6_eco_start.spef; \
+	$(eco_top_make) RUN_SCRIPT=$(CURDIR)/flow/eco_top.tcl RUN_LOG_NAME_STEM=6_eco run > $(ECO_TOP_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_BUILD)/eco.log; exit 1; }; \
+	grep -E "FLW-096[01]" $(ECO_TOP_BUILD)/eco.log; \
+	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc; \
+	$(eco_top_make) do-6_report do-gds > $(ECO_TOP_BUILD)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_BUILD)/finish.log; exit 1; }; \
+	mv $(ECO_TOP_BUILD)/inputs.sha256.new $(ECO_TOP_BUILD)/inputs.sha256
+
 include handoff.mk

@@ -37,6 +37,23 @@ proc unlock_start_cells {} {
   }
 }
 
+# Every step that places reports a start cell that it moved.
+proc moved_start_cells {step} {
+  set moved {}
+  foreach {name start} $::start_cells {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign $start status x y
+    if {[$inst getLocation] ne [list $x $y]} {
+      lappend moved "$name ($status, [$inst getPlacementStatus])"
+    }
+  }
+  utl::info FLW 956 "$step: [llength $moved] start cells moved [lrange $moved 0 9]"
+  return [llength $moved]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -47,6 +64,7 @@ global_route -start_incremental
 # to the target's, removes the gates left without a load, and leaves the detailed wires of every
 # net whose pins change removed.
 source $::env(ECO_NETLIST_TCL)
+moved_start_cells "netlist"
 
 set new_cells {}
 foreach inst [$block getInsts] {
@@ -164,6 +182,7 @@ foreach inst $new_cells {
 lock_start_cells
 detailed_placement
 unlock_start_cells
+moved_start_cells "placement of the new cells"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
@@ -197,18 +216,24 @@ set_dont_touch [get_nets $kept_nets]
 report_worst_slack -max
 report_worst_slack -min
 
+# Repair makes room for a larger cell by moving its neighbours, start cells too, unless they are
+# locked (seven moved by a site in the first ECO run).
 global_route -start_incremental
+lock_start_cells
 repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN)
-lock_start_cells
 detailed_placement
 unlock_start_cells
+moved_start_cells "placement after repair"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_repair_drc.rpt -verbose 1
 
 # FILL AND SAVE
 filler_placement $::env(FILL_CELLS)
 global_connect
+if {[moved_start_cells "fill"] > 0} {
+  utl::error FLW 957 "start cells moved"
+}
 check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,4 +1,3 @@
-design = "design.json"
 patience = 4
 
 [[mode]]
@@ -65,14 +64,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
-
-# HARDENED PARTITIONS
-# Routed views of each partition, one timing view a corner.
-[[macro]]
-name = "dsel_lane"
-lef = "build/flow/dsel_lane/results/asap7/dsel_lane/base/dsel_lane.lef"
-gds = "build/flow/dsel_lane/results/asap7/dsel_lane/base/6_final.gds"
-lib = { slow = "build/flow/dsel_lane/results/asap7/dsel_lane/base/dsel_lane_slow.lib", typical = "build/flow/dsel_lane/results/asap7/dsel_lane/base/dsel_lane_typical.lib", fast = "build/flow/dsel_lane/results/asap7/dsel_lane/base/dsel_lane_fast.lib" }
 
 # CLOCK DOMAIN CROSSINGS
 # The register port (specification, Clocks and Resets).

@@ -5,7 +5,9 @@ MACROS = fakeram7_2048x39
 # A top placed before the partitions are routed (as in CI) has their placed abstracts and no
 # timing views, so paths into the partitions are untimed there.
 PARTITIONS = dsel_lane dsel_xbar
-PARTITION_VARIANT = $(if $(and $(filter b,$(REVISION)),$(filter dsel_xbar,$(1))),revision_b,base)
+# Release 1.1's tops read the lane's ECO variant (LANE_VARIANT=eco).
+LANE_VARIANT ?= base
+PARTITION_VARIANT = $(if $(filter dsel_lane,$(1)),$(LANE_VARIANT),$(if $(and $(filter b,$(REVISION)),$(filter dsel_xbar,$(1))),revision_b,base))
 PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/$(call PARTITION_VARIANT,$(1))
 BLOCK_VIEW_LEFS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block).lef)
 BLOCK_VIEW_SLOW_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib))

@@ -1,0 +1,42 @@
+include = ["signoff/tarifa_dsel.limits.toml", "signoff/tarifa_dsel_common.toml"]
+name = "tarifa_dsel_b_eco"
+design = "designs/tarifa_dsel_eco.json"
+
+# RELEASE 1.1
+# The top's 1.0 layout timed again with the lane's ECO views, and its GDS merged with the lane's
+# ECO layout.
+[files]
+synth = "build/synth/tarifa_dsel/synth.v"
+def = "build/flow/tarifa_dsel/results/asap7/tarifa_dsel/revision_b_eco/6_final.def"
+gds = "build/flow/tarifa_dsel/results/asap7/tarifa_dsel/revision_b_eco/6_final.gds"
+
+# CROSSBAR
+# Revision B's layout of the same netlist.
+[[macro]]
+name = "dsel_xbar"
+lef = "build/flow/dsel_xbar/results/asap7/dsel_xbar/revision_b/dsel_xbar.lef"
+gds = "build/flow/dsel_xbar/results/asap7/dsel_xbar/revision_b/6_final.gds"
+lib = { slow = "build/flow/dsel_xbar/results/asap7/dsel_xbar/revision_b/dsel_xbar_slow.lib", typical = "build/flow/dsel_xbar/results/asap7/dsel_xbar/revision_b/dsel_xbar_typical.lib", fast = "build/flow/dsel_xbar/results/asap7/dsel_xbar/revision_b/dsel_xbar_fast.lib" }
+
+# LANES
+# Routed views of the lane, one timing view a corner.
+[[macro]]
+name = "dsel_lane"
+lef = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/dsel_lane.lef"
+gds = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/6_final.gds"
+lib = { slow = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/dsel_lane_slow.lib", typical = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/dsel_lane_typical.lib", fast = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/dsel_lane_fast.lib" }
+
+# 1.0 LAYOUT
+# Sizes and buffers that a repair for the lane's new views would make may differ; no cell moves.
+[frozen]
+start = "build/flow/tarifa_dsel/results/asap7/tarifa_dsel/revision_b/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
+reason = "release 1.1 changes only the lane's netlist; the top keeps its 1.0 layout and logic"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
