@@ -180,7 +180,7 @@ equiv-$(1): $(BOXES_$(1))
 	check=$$$$(cd $(SYNTH_BUILD)/$(1)/eqcheck && pwd -P); \
 	rm -rf $$$$check/inputs $$$$check/*.log $$$$check/job.yaml $$$$check/report.json; \
 	mkdir -p $$$$check/inputs; \
-	odb="$(EQCHECK_ODB)"; \
+	odb="$(or $(EQCHECK_ODB),$(EQCHECK_ODB_$(1)))"; \
 	if [ -z "$$$$odb" ]; then \
 	  results=$$$$($(call flow_make,$(1)) print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p'); \
 	  odb=$$$$(ls -t $$$$results/*.odb 2>/dev/null | head -1); \
@@ -192,7 +192,7 @@ equiv-$(1): $(BOXES_$(1))
 	  || { tail -20 $$$$check/final_netlist.log; exit 1; }; \
 	cp -r $(SYNTH_BUILD)/$(1)/stages $$$$check/inputs/stages; \
 	echo "equiv-$(1): reference from the RTL"; \
-	$(GATESYN) ref --top $(1) $$(foreach lib,$$(STDCELL_LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
+	$(GATESYN) ref --top $(call synth_top,$(1)) $$(foreach lib,$$(STDCELL_LIBS) $$(MACRO_LIBS),--lib $$(lib)) \
 	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
 	  --remove-port scan_out --findings $$$$check/inputs/ref.findings \
 	  -o $$$$check/inputs/ref.v $$(RTL_$(1)) $(BOXES_$(1)) > $$$$check/ref.log 2>&1 \
@@ -200,8 +200,8 @@ equiv-$(1): $(BOXES_$(1))
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
 	  echo "  - ['inputs/final.v', 'inputs/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "verilog_design1_top: '$(call synth_top,$(1))'"; \
+	  echo "verilog_design2_top: '$(call synth_top,$(1))'"; \
 	  echo "liberty_files: $$(call yaml_list,$$(STDCELL_LIBS) $$(MACRO_LIBS))"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
@@ -217,7 +217,10 @@ equiv-$(1): $(BOXES_$(1))
 	  echo "log_file: eqcheck.log"; } > $$$$check/job.yaml; \
 	cd $$$$check && $(EQCHECK) --config job.yaml
 endef
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+# The lane's ECO is proved from its own layout, against the patched RTL.
+CLOCKS_dsel_lane_eco := clk
+EQCHECK_ODB_dsel_lane_eco := build/flow/dsel_lane/results/asap7/dsel_lane/eco/6_final.odb
+$(foreach level,$(LEVELS) dsel_lane_eco,$(eval $(call eqcheck_rules,$(level))))
 
 # TOOL CHECK
 # CI stops here, before any long step, when a tool of the flow is not installed.
@@ -232,8 +235,10 @@ tools-check:
 # The reset bench starts with every register and memory unknown and fails on an unknown control
 # output after the resets. The clock gate cell comes from the kit's models, run without timing.
 RESET_BUILD ?= build/reset
-RESET_FILES = $(RTL_COMMON) $(filter-out $(RTL_COMMON),$(RTL_dsel_lane) $(RTL_dsel_xbar) $(RTL_tarifa_dsel)) \
-  $(wildcard macros/*.sv) $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/tarifa_dsel_reset_tb.sv
+# RESET_SOURCES=build/eco/src/ checks release 1.1's copy of the sources.
+RESET_SOURCES ?=
+RESET_FILES = $(addprefix $(RESET_SOURCES),$(RTL_COMMON) $(filter-out $(RTL_COMMON),$(RTL_dsel_lane) $(RTL_dsel_xbar) $(RTL_tarifa_dsel))) \
+  $(wildcard macros/*.sv) $(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RESET_SOURCES)tb/tarifa_dsel_reset_tb.sv
 
 .PHONY: reset-check
 reset-check:
