@@ -31,18 +31,39 @@ LEVEL_LEFS = $(PLATFORM_LEFS) $(if $(filter tarifa_dsel,$(1)),$(foreach part,$(P
 # The function checks and the layout run side by side, each on about half of the machine. Each
 # branch takes its steps one at a time, so that the layout stays on its 8 threads.
 .PHONY: ci-function ci-layout
+# The copy of the sources for release 1.1 is made first, since both branches read it.
 ci:
+	$(MAKE) eco-sources
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 bench coverage mutants reset-check bench-sim
+	$(MAKE) -j1 bench bench-eco coverage mutants reset-check bench-sim
 
 # Every level of both revisions is routed to GDS, and the checks on the placed levels then read
 # the databases that layout left behind. Revision B's netlists are revision A's, so only revision
-# A's are proved equal to the RTL here.
+# A's are proved equal to the RTL here. The lane's ECO for release 1.1 needs only the routed lane,
+# so it runs beside revision A's top, and its layout is proved equal to the patched RTL.
+.PHONY: ci-layout-a ci-eco eco-route-check
 ci-layout:
-	$(MAKE) -j1 layout route-check early equivalence floorplan-check PLACED_BY=layout
+	$(MAKE) -j1 views-dsel_lane views-dsel_xbar
+	$(MAKE) -j2 ci-layout-a ci-eco
 	$(MAKE) -j1 layout route-check early floorplan-check PLACED_BY=layout REVISION=b
+
+ci-layout-a:
+	$(MAKE) -j1 layout route-check early equivalence floorplan-check PLACED_BY=layout
+
+ci-eco:
+	$(MAKE) -j1 eco-lane ECO_LANE_PREREQUISITES=
+	$(MAKE) -j1 eco-route-check equiv-dsel_lane_eco
+
+eco-route-check:
+	python3 scripts/check_route.py --reports build/flow/dsel_lane/reports/asap7/dsel_lane/eco --drc-report 6_eco_final_drc.rpt \
+	  dsel_lane
+
+# The bench of release 1.1's lane, on the patched copy of the sources.
+.PHONY: bench-eco
+bench-eco: eco-sources
+	$(SIGNOFF) run signoff/dsel_lane_eco.toml --only lock,design,bench --out $(CI_OUT)/dsel_lane_eco.bench
 
 # FUNCTION
 # The partitions are tested where they stand, by the top's testbench.
@@ -142,31 +163,40 @@ $(foreach part,$(PARTITIONS),views-$(part)): views-%:
 	done
 
 # SIGN-OFF
-# Both revisions are built, then each level of each is signed off in turn, revision A first, so
-# that a top finds its partitions' runs, and the project's own checks follow for each revision. A
-# verdict does not stop the others, and the target fails if any of them failed.
-SIGNOFF_CONFIGS := $(foreach level,$(LEVELS),signoff/$(level).toml) \
-  $(foreach level,$(REVISION_B_LEVELS),signoff/$(level)_b.toml)
+# Both revisions are built, then each level of each is signed off in turn, the partitions first, so
+# that a top finds their runs, and the project's own checks follow for each revision. A verdict
+# does not stop the others, and the target fails if any of them failed.
+SIGNOFF_CONFIGS := signoff/dsel_lane_eco.toml signoff/dsel_xbar.toml signoff/dsel_xbar_b.toml \
+  signoff/tarifa_dsel_eco.toml signoff/tarifa_dsel_b_eco.toml
 # SIGNOFF_RUN_ARGS goes to every sign-off run: --record renews runs/signoff.csv from the run's
 # figures (commit the file afterwards), --release applies the release bars.
 SIGNOFF_RUN_ARGS ?=
 
+# Release 1.1 is signed off: the 1.0 layouts of both revisions are built as the ECO's base, then the
+# lane's ECO and each revision's top on it. The 1.0 configurations stay, so that 1.0 can still be
+# signed off from the same build.
 signoff:
 	$(MAKE) layout
 	$(MAKE) layout REVISION=b
+	$(MAKE) eco-top
+	$(MAKE) eco-top REVISION=b
 	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run $$config $(SIGNOFF_RUN_ARGS) || failed=1; \
 	done; \
-	$(MAKE) -k signoff-scripts reset-check || failed=1; \
+	$(MAKE) -k signoff-scripts || failed=1; \
 	$(MAKE) -k signoff-scripts REVISION=b || failed=1; \
-	$(MAKE) -k pin-compare pin-compare-bad || failed=1; \
+	$(MAKE) -k reset-check RESET_SOURCES=$(ECO_SOURCES)/ || failed=1; \
+	$(MAKE) -k pin-compare pin-compare-bad lane-pin-compare || failed=1; \
 	exit $$failed
 
 # SIGN-OFF SCRIPTS
 # Checks that lie between the levels, run after the sign-off command. Before routing, make
-# placed-views and then signoff-scripts with SCRIPTS_STAGE=3_place SCRIPTS_VIEWS=$(PLACED_VIEWS)
-# SCRIPTS_CLOCKS=ideal; ir-sum then fails, since only a sign-off run measures the drop.
-SCRIPTS_OUT ?= build/signoff-scripts/revision_$(REVISION)
+# placed-views and then signoff-scripts with SCRIPTS_RELEASE=1.0 SCRIPTS_STAGE=3_place
+# SCRIPTS_VIEWS=$(PLACED_VIEWS) SCRIPTS_CLOCKS=ideal; ir-sum then fails, since only a sign-off run
+# measures the drop.
+# SCRIPTS_RELEASE=1.0 checks release 1.0 from the same build, and the placed levels have only 1.0.
+SCRIPTS_RELEASE ?= 1.1
+SCRIPTS_OUT ?= build/signoff-scripts/release_$(SCRIPTS_RELEASE)/revision_$(REVISION)
 SCRIPTS_STAGE ?= 6_final
 SCRIPTS_VIEWS ?= build/signoff
 SCRIPTS_CLOCKS ?= propagated
@@ -176,7 +206,8 @@ PLACED_VIEWS := build/placed-views
 signoff-scripts: scan-shift flat-timing levels-summary ir-sum
 
 scan-shift:
-	python3 scripts/scan_shift.py --revision $(REVISION) --stage $(SCRIPTS_STAGE) --out $(SCRIPTS_OUT)/scan_shift
+	python3 scripts/scan_shift.py --revision $(REVISION) --release $(SCRIPTS_RELEASE) --stage $(SCRIPTS_STAGE) \
+	  --out $(SCRIPTS_OUT)/scan_shift
 
 # One session for each corner and mode. All four run before the target fails.
 flat-timing:
@@ -184,15 +215,15 @@ flat-timing:
 	@failed=0; for corner in SS FF; do for mode in func shift; do \
 	  log=$(SCRIPTS_OUT)/flat_timing_$${corner}_$$mode.log; \
 	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_VIEWS=$(SCRIPTS_VIEWS) FLAT_CLOCKS=$(SCRIPTS_CLOCKS) FLAT_REVISION=$(REVISION) \
-	    sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    FLAT_RELEASE=$(SCRIPTS_RELEASE) sta -no_splash -threads 4 -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	  grep -E "flat timing|^Error" $$log; \
 	done; done; exit $$failed
 
 levels-summary:
-	python3 scripts/levels_summary.py --revision $(REVISION) --stage $(SCRIPTS_STAGE)
+	python3 scripts/levels_summary.py --revision $(REVISION) --release $(SCRIPTS_RELEASE) --stage $(SCRIPTS_STAGE)
 
 ir-sum:
-	python3 scripts/ir_sum.py --revision $(REVISION)
+	python3 scripts/ir_sum.py --revision $(REVISION) --release $(SCRIPTS_RELEASE)
 
 placed-views:
 	@mkdir -p $(PLACED_VIEWS)
@@ -216,14 +247,15 @@ eco-sources: $(ECO_SOURCES)/inputs.sha256
 
 $(ECO_SOURCES)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f)) > $@.new
-	@if cmp -s $@.new $@ && [ -d $(@D)/rtl ]; then rm $@.new; exit 0; fi; \
+	@new=$@.new.$$$$; \
+	sha256sum $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.f)) > $$new; \
+	if cmp -s $$new $@ && [ -d $(@D)/rtl ]; then rm $$new; exit 0; fi; \
 	rm -rf $(@D)/rtl $(@D)/model $(@D)/tb; \
 	cp -r rtl model tb $(@D)/; \
 	for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 --batch -d $(@D) < $$patch || { echo "eco-sources: $$patch does not apply"; rm -f $@.new; exit 1; }; \
+	  patch -s -p1 --batch --no-backup-if-mismatch -d $(@D) < $$patch || { echo "eco-sources: $$patch does not apply"; rm -f $$new; exit 1; }; \
 	done; \
-	mv $@.new $@; echo "eco-sources: $(ECO_PATCHES) applied in $(@D)"
+	mv $$new $@; echo "eco-sources: $(ECO_PATCHES) applied in $(@D)"
 
 # RELEASE 1.1 LANE
 # The functional ECO works on the rebuilt routed lane of 1.0 and writes the flow variant eco, so
@@ -238,12 +270,21 @@ ECO_LANE_LEFS := $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7
   $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7)/lef/fakeregfile_128x64.lef $(ASAP7)/lef/fakeregfile_32x46.lef
 ECO_LANE_FROZEN := signoff/dsel_lane_eco_frozen.toml
 
+# The ECO repairs its new cells to this much setup slack at the slow corner (ps). Aimed at 0, its
+# first round ended 2 to 7 ps short in the flow's report of the routed lane.
+ECO_SETUP_MARGIN := 20
+
+# CI has built the routed lane before it starts the ECO, and leaves out the prerequisite, which
+# would look at the lane's synthesis while the top's flow does.
+ECO_LANE_PREREQUISITES ?= views-dsel_lane
+
 .PHONY: eco-lane
-eco-lane: views-dsel_lane $(SYNTH_BUILD)/dsel_lane_eco/synth.v
+eco-lane: $(ECO_LANE_PREREQUISITES) $(SYNTH_BUILD)/dsel_lane_eco/synth.v
 	@mkdir -p $(ECO_LANE_BUILD) $(ECO_LANE_RESULTS)
+	@echo "setup margin $(ECO_SETUP_MARGIN)" > $(ECO_LANE_BUILD)/inputs.sha256.new
 	@sha256sum $(ECO_LANE_BASE)/6_final.def $(SYNTH_BUILD)/dsel_lane_eco/synth.v $(SYNTH_BUILD)/dsel_lane/synth.v \
 	  flow/eco_cones.py flow/eco_lane.tcl flow/write_views.tcl $(ECO_NETLIST_TCL) flow/dsel_lane/config.mk flow/common.mk \
-	  > $(ECO_LANE_BUILD)/inputs.sha256.new
+	  >> $(ECO_LANE_BUILD)/inputs.sha256.new
 	@if cmp -s $(ECO_LANE_BUILD)/inputs.sha256.new $(ECO_LANE_BUILD)/inputs.sha256 \
 	  && [ -f $(ECO_LANE_RESULTS)/dsel_lane_typical.latency_by_slew ]; then \
 	  rm $(ECO_LANE_BUILD)/inputs.sha256.new; echo "eco-lane: up to date"; exit 0; fi; \
@@ -254,7 +295,7 @@ eco-lane: views-dsel_lane $(SYNTH_BUILD)/dsel_lane_eco/synth.v
 	cp $(ECO_LANE_BASE)/6_final.odb $(ECO_LANE_RESULTS)/6_eco_start.odb; \
 	cp $(ECO_LANE_BASE)/6_final.sdc $(ECO_LANE_RESULTS)/6_eco_start.sdc; \
 	$(call flow_make,dsel_lane) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_lane.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_TARGET_NETLIST=$(abspath $(ECO_LANE_BUILD)/target.v) run > $(ECO_LANE_BUILD)/eco.log 2>&1 \
+	  ECO_TARGET_NETLIST=$(abspath $(ECO_LANE_BUILD)/target.v) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run > $(ECO_LANE_BUILD)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_LANE_BUILD)/eco.log; exit 1; }; \
 	grep -E "FLW-095[35]" $(ECO_LANE_BUILD)/eco.log; \
 	cp $(ECO_LANE_RESULTS)/6_1_fill.sdc $(ECO_LANE_RESULTS)/6_final.sdc; \

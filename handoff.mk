@@ -15,6 +15,18 @@ REVISION_revision_b := b
 VARIANT_revision_a := base
 VARIANT_revision_b := revision_b
 VARIANT_revision_b_dsel_lane := base
+
+# Release 1.1 hands off the lane's ECO and each revision's top on it, with the crossbars of 1.0.
+# HANDOFF_RELEASE=1.0 hands off release 1.0 from the same build.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
+VARIANT_revision_a := eco
+VARIANT_revision_a_dsel_xbar := base
+VARIANT_revision_b := revision_b_eco
+VARIANT_revision_b_dsel_xbar := revision_b
+VARIANT_revision_b_dsel_lane := eco
+HANDOFF_FLOW_ARGS := LANE_VARIANT=eco
+endif
 handoff_variant = $(or $(VARIANT_$(1)_$(2)),$(VARIANT_$(1)))
 handoff_results = $(FLOW_BUILD)/$(2)/results/asap7/$(2)/$(call handoff_variant,$(1),$(2))
 handoff_out = $(HANDOFF_DIR)/$(1)/$(2)
@@ -32,7 +44,7 @@ handoff_start = set -e; \
     [ "$$2" -nt "$$1" ] || cp "$$1" "$$2"; }
 
 # One session of flow/handoff_views.tcl: revision, level, session name, the session's variables.
-handoff_session = $(call flow_make,$(2)) REVISION=$(REVISION_$(1)) FLOW_VARIANT=$(call handoff_variant,$(1),$(2)) \
+handoff_session = $(call flow_make,$(2)) REVISION=$(REVISION_$(1)) FLOW_VARIANT=$(call handoff_variant,$(1),$(2)) $(HANDOFF_FLOW_ARGS) \
   NUM_CORES=$(HANDOFF_CORES) RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$(3) \
   HANDOFF_OUT=$(abspath $(call handoff_out,$(1),$(2))) $(4) run > $$logs/$(2)_$(3).log 2>&1 \
   || { tail -20 $$logs/$(2)_$(3).log; echo "$@: the $(3) session of $(2) failed"; exit 1; }

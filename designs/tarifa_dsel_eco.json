@@ -79,7 +79,7 @@
    "+test=ecc +seed=9 +verilator+error+limit+100",
    "+test=registers +seed=10 +verilator+error+limit+100",
    "+test=long +seed=11 +verilator+error+limit+100",
-   "+test=random +seed=12 +verilator+error+limit+100"
+   "+test=random +then=rounding +seed=12 +verilator+error+limit+100"
   ],
   "timescale": "1ns/1ps"
  },

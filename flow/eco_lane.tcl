@@ -1,12 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set block [ord::get_db_block]
-set bin_size [expr {4 * [$block getDbUnitsPerMicron]}]
 
 # START CELLS
 # Every cell of the routed layout keeps its place, and is locked while the new cells are
-# legalized. Those that the new cones leave without a load are removed, and their sites kept,
-# binned by 4 um, as places for the new cells.
+# legalized. Those that the new cones leave without a load are removed.
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -14,9 +12,17 @@ foreach inst [$block getInsts] {
   }
   dict set start_cells [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation]]
 }
+# A start net's pins, to find the nets whose pins the ECO changes.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
 set start_nets [dict create]
 foreach net [$block getNets] {
-  dict set start_nets [$net getName] 1
+  dict set start_nets [$net getName] [net_pins $net]
 }
 
 proc lock_start_cells {} {
@@ -73,12 +79,9 @@ foreach inst [$block getInsts] {
   }
 }
 set removed_cells {}
-set free_sites [dict create]
-foreach {name start} $start_cells {
+foreach name [dict keys $start_cells] {
   if {[$block findInst $name] eq "NULL"} {
     lappend removed_cells $name
-    lassign $start status x y
-    dict lappend free_sites "[expr {$x / $bin_size}] [expr {$y / $bin_size}]" [list $x $y]
   }
 }
 set new_nets [dict create]
@@ -88,13 +91,12 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 953 "[llength $new_cells] cells added, [llength $removed_cells] removed, [dict size $new_nets] nets added"
-set file [open $::env(RESULTS_DIR)/6_eco_removed.txt w]
-puts $file [join [lsort $removed_cells] "\n"]
-close $file
 
 # PLACEMENT OF THE NEW CELLS
 # A new cell starts at the mean of the placed cells on its nets, found over a few passes so that
 # a chain of new cells follows its ends, and the legalizer then moves it to a free site nearby.
+# Putting each new cell on the nearest site that a removed cell had left cost 20 to 30 ps on the
+# score paths, against legalizing it from its mean.
 set placed [dict create]
 for {set pass 0} {$pass < 6} {incr pass} {
   foreach inst $new_cells {
@@ -133,52 +135,6 @@ foreach inst $new_cells {
   }
 }
 
-# Each new cell then takes the nearest site that a removed cell left, searched in growing rings
-# of bins, so that the cones fill the room of the old ones. Cells beyond their number stay at
-# their mean.
-set ring_limit 6
-foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  set bin_x [expr {$x / $bin_size}]
-  set bin_y [expr {$y / $bin_size}]
-  set best {}
-  for {set ring 0} {$ring <= $ring_limit && $best eq {}} {incr ring} {
-    set best_distance {}
-    for {set dx -$ring} {$dx <= $ring} {incr dx} {
-      for {set dy -$ring} {$dy <= $ring} {incr dy} {
-        if {max(abs($dx), abs($dy)) != $ring} {
-          continue
-        }
-        set key "[expr {$bin_x + $dx}] [expr {$bin_y + $dy}]"
-        if {![dict exists $free_sites $key]} {
-          continue
-        }
-        set index 0
-        foreach site [dict get $free_sites $key] {
-          lassign $site site_x site_y
-          set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
-          if {$best_distance eq {} || $distance < $best_distance} {
-            set best_distance $distance
-            set best [list $key $index $site_x $site_y]
-          }
-          incr index
-        }
-      }
-    }
-  }
-  if {$best eq {}} {
-    continue
-  }
-  lassign $best key index site_x site_y
-  set remaining [lreplace [dict get $free_sites $key] $index $index]
-  if {[llength $remaining]} {
-    dict set free_sites $key $remaining
-  } else {
-    dict unset free_sites $key
-  }
-  $inst setLocation $site_x $site_y
-}
-
 lock_start_cells
 detailed_placement
 unlock_start_cells
@@ -205,12 +161,23 @@ foreach inst [$block getInsts] {
     lappend start_insts [$inst getName]
   }
 }
+# A start net whose pins changed may be buffered: new cones that share an old signal load its
+# driver, which stays as it is (an INVxp33 of the 1.0 repair drove 11 new loads at 813 ps of slew).
+# Clock nets stay as they are, since repair would otherwise adjust the tree for a near miss.
 set kept_nets {}
+set changed_nets 0
 foreach net [$block getNets] {
-  if {![dict exists $new_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
-    lappend kept_nets [$net getName]
+  set name [$net getName]
+  if {[dict exists $new_nets $name] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
   }
+  if {[$net getSigType] eq "SIGNAL" && [dict exists $start_nets $name] && [dict get $start_nets $name] ne [net_pins $net]} {
+    incr changed_nets
+    continue
+  }
+  lappend kept_nets $name
 }
+utl::info FLW 958 "$changed_nets start nets with changed pins may take repair buffers"
 set_dont_touch [get_cells $start_insts]
 set_dont_touch [get_nets $kept_nets]
 report_worst_slack -max
@@ -220,20 +187,97 @@ report_worst_slack -min
 # locked (seven moved by a site in the first ECO run).
 global_route -start_incremental
 lock_start_cells
-repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN)
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# START CELLS ON MISSING PATHS
+# A start cell that the new cones reuse on a path that still misses is replaced by a copy in its
+# own place, so that repair may size it like a new cell. The start cell counts as removed.
+for {set round 1} {$round <= 8 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {incr round} {
+  set copied 0
+  set on_paths [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set sta_inst [[get_property $point pin] instance]
+      if {$sta_inst ne "NULL"} {
+        dict set on_paths [get_full_name $sta_inst] 1
+      }
+    }
+  }
+  foreach name [dict keys $on_paths] {
+    if {1} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [dict exists $new_names $name] || [[$inst getMaster] isSequential]
+          || [[$inst getMaster] getType] ne "CORE" || [string match clkbuf* $name]} {
+        continue
+      }
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      set orient [$inst getOrient]
+      set connections {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          lappend connections [[$iterm getMTerm] getName] $net
+        }
+      }
+      foreach {pin_name net} $connections {
+        $net setDoNotTouch 0
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      set copy_name eco_copy_[string map {. _ [ _ ] _ \\ {} $ _} $name]
+      set copy [odb::dbInst_create $block $master $copy_name]
+      $copy setOrient $orient
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach {pin_name net} $connections {
+        [$copy findITerm $pin_name] connect $net
+      }
+      dict set new_names $copy_name 1
+      lappend removed_cells $name
+      incr copied
+    }
+  }
+  utl::info FLW 963 "round $round: $copied start cells on missing paths replaced by copies in place"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+}
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 unlock_start_cells
 moved_start_cells "placement after repair"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_repair_drc.rpt -verbose 1
 
+# SECOND ROUND
+# The first round's repair is timed on the wires from before it; once they are routed, the new
+# cells are repaired again on their extracted wires.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_repair.spef
+read_spef $::env(RESULTS_DIR)/6_eco_repair.spef
+report_worst_slack -max
+global_route -start_incremental
+lock_start_cells
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+detailed_placement
+unlock_start_cells
+moved_start_cells "placement in the second round"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_final_drc.rpt -verbose 1
+
 # FILL AND SAVE
+# The repair's dont_touch marks are stored in the database, and are taken off before it is saved.
+unset_dont_touch [get_cells $start_insts]
+unset_dont_touch [get_nets $kept_nets]
 filler_placement $::env(FILL_CELLS)
 global_connect
 if {[moved_start_cells "fill"] > 0} {
   utl::error FLW 957 "start cells moved"
 }
 check_placement
+set file [open $::env(RESULTS_DIR)/6_eco_removed.txt w]
+puts $file [join [lsort $removed_cells] "\n"]
+close $file
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

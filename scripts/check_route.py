@@ -103,6 +103,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("levels", nargs="+")
 parser.add_argument("--reports", default="build/flow/{level}/reports/asap7/{level}/base")
 parser.add_argument("--pending", default="signoff/pending")
+parser.add_argument("--drc-report", default="5_route_drc.rpt", help="the router's last report in each folder")
 arguments = parser.parse_args()
 os.chdir(ROOT)
 
@@ -116,7 +117,7 @@ for level in arguments.levels:
     reports = arguments.reports.format(level=level)
     result = {"errors": [], "violations": None, "slack": None}
     try:
-        result["violations"] = read_violations(os.path.join(reports, "5_route_drc.rpt"))
+        result["violations"] = read_violations(os.path.join(reports, arguments.drc_report))
     except (Unread, OSError, UnicodeDecodeError) as error:
         result["errors"].append(str(error))
     try:

@@ -25,7 +25,22 @@ if {$revision eq "b"} {
   dict set runs dsel_xbar dsel_xbar_b
   dict set runs tarifa_dsel tarifa_dsel_b
 }
-set label "revision [string toupper $revision] $corner $mode"
+
+# RELEASE
+# Release 1.1 has the lane's ECO and each revision's top timed with it, in runs of their own.
+set release 1.1
+if {[info exists ::env(FLAT_RELEASE)]} {
+  set release $::env(FLAT_RELEASE)
+}
+if {$release ni {1.0 1.1}} {
+  puts "FAIL flat timing: FLAT_RELEASE '$release', not 1.0 or 1.1"
+  exit 1
+}
+if {$release eq "1.1"} {
+  dict set runs dsel_lane dsel_lane_eco
+  dict set runs tarifa_dsel [dict get $runs tarifa_dsel]_eco
+}
+set label "release $release revision [string toupper $revision] $corner $mode"
 
 set inputs {}
 foreach level {dsel_lane dsel_xbar tarifa_dsel} {

@@ -18,8 +18,14 @@ def fail(message):
     sys.exit(1)
 
 
+# Release 1.1's runs of the lane's ECO and of each revision's top on it.
+RELEASE_1_1_RUNS = {"dsel_lane": "dsel_lane_eco", "tarifa_dsel": "{run}_eco"}
+
+
 def signoff_folder(level):
     run = REVISION_B_RUNS.get(level, level) if arguments.revision == "b" else level
+    if arguments.release == "1.1" and level in RELEASE_1_1_RUNS:
+        run = RELEASE_1_1_RUNS[level].format(run=run)
     try:
         return arguments.signoff.format(level=level, run=run)
     except (KeyError, IndexError, ValueError) as error:
@@ -29,8 +35,9 @@ def signoff_folder(level):
 parser = argparse.ArgumentParser()
 parser.add_argument("--revision", choices=["a", "b"], default="a")
 parser.add_argument("--signoff", default="build/signoff/{run}")
+parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1")
 arguments = parser.parse_args()
-revision = f"revision {arguments.revision.upper()}"
+revision = f"release {arguments.release} revision {arguments.revision.upper()}"
 os.chdir(ROOT)
 
 # A template without {run} would give revision B the sign-off runs of revision A.

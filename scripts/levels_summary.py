@@ -12,6 +12,7 @@ PARTITIONS = ["dsel_lane", "dsel_xbar"]
 TOP = "tarifa_dsel"
 # Revision B lays out the crossbar and the top again and keeps the lane of revision A.
 REVISION_B_LEVELS = ["dsel_xbar", "tarifa_dsel"]
+RELEASE_1_1_LEVELS = ["dsel_lane", "tarifa_dsel"]
 SLVT_LIMIT = 35.0
 PLANNED_CELLS = 280000
 
@@ -23,6 +24,9 @@ def fail(message):
 
 def results_folder(level):
     variant = "revision_b" if arguments.revision == "b" and level in REVISION_B_LEVELS else "base"
+    # release 1.1 has the lane's ECO and each revision's top on it
+    if arguments.release == "1.1" and level in RELEASE_1_1_LEVELS:
+        variant = "eco" if variant == "base" else variant + "_eco"
     try:
         return arguments.results.format(level=level, variant=variant)
     except (KeyError, IndexError, ValueError) as error:
@@ -75,10 +79,11 @@ def polygon_area(points):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--revision", choices=["a", "b"], default="a")
+parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1")
 parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/{variant}")
 parser.add_argument("--stage", default="6_final")
 arguments = parser.parse_args()
-revision = f"revision {arguments.revision.upper()}"
+revision = f"release {arguments.release} revision {arguments.revision.upper()}"
 os.chdir(ROOT)
 
 # A template without {variant} would give revision B the layouts of revision A.

@@ -16,6 +16,7 @@ CHAINS = {"dsel_lane": 8, "dsel_xbar": 8, "tarifa_dsel": 44}
 PARTITIONS = {"tarifa_dsel": ["dsel_lane", "dsel_xbar"]}
 # Revision B lays out the crossbar and the top again and keeps the lane of revision A.
 REVISION_B_LEVELS = ["dsel_xbar", "tarifa_dsel"]
+RELEASE_1_1_LEVELS = ["dsel_lane", "tarifa_dsel"]
 MACROS = {
     "dsel_lane": ["fakeregfile_128x64", "fakeregfile_32x46"],
     "dsel_xbar": ["fakeregfile_128x64"],
@@ -35,7 +36,11 @@ def fail(message):
 
 
 def variant(level):
-    return "revision_b" if arguments.revision == "b" and level in REVISION_B_LEVELS else "base"
+    name = "revision_b" if arguments.revision == "b" and level in REVISION_B_LEVELS else "base"
+    # release 1.1 has the lane's ECO and each revision's top on it
+    if arguments.release == "1.1" and level in RELEASE_1_1_LEVELS:
+        name = "eco" if name == "base" else name + "_eco"
+    return name
 
 
 def run(command, log, cwd=None, env=None):
@@ -49,12 +54,13 @@ def run(command, log, cwd=None, env=None):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--revision", choices=["a", "b"], default="a")
+parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1")
 parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/{variant}")
 parser.add_argument("--stage", default="6_final")
 parser.add_argument("--out")
 parser.add_argument("--seed", type=int, default=1)
 arguments = parser.parse_args()
-revision = f"revision {arguments.revision.upper()}"
+revision = f"release {arguments.release} revision {arguments.revision.upper()}"
 os.chdir(ROOT)
 
 
