@@ -184,3 +184,11 @@ pin-compare-bad: handoff-revision_a-abstract
 	else \
 	  echo "pin-compare-bad: the comparison did not fail on the moved pin (exit $$status)"; exit 1; \
 	fi
+
+# The lane's abstract in release 1.1 against release 1.0's. The ECO changes no pin and no
+# blockage, so the tops read the same abstract; sign-off's frozen table compares the pins too.
+.PHONY: lane-pin-compare
+lane-pin-compare:
+	@cmp $(call RESULTS,dsel_lane)/dsel_lane.lef $(ECO_LANE_RESULTS)/dsel_lane.lef \
+	  && echo "lane-pin-compare: the lane's abstract of release 1.1 equals release 1.0's" \
+	  || { echo "lane-pin-compare: the lane's abstract of release 1.1 differs from release 1.0's"; exit 1; }

@@ -207,7 +207,7 @@ for {set round 1} {$round <= 8 && [sta::time_sta_ui [sta::worst_slack_cmd max]] 
   foreach name [dict keys $on_paths] {
     if {1} {
       set inst [$block findInst $name]
-      if {$inst eq "NULL" || [dict exists $new_names $name] || [[$inst getMaster] isSequential]
+      if {$inst eq "NULL" || ![dict exists $start_cells $name] || [[$inst getMaster] isSequential]
           || [[$inst getMaster] getType] ne "CORE" || [string match clkbuf* $name]} {
         continue
       }
@@ -235,7 +235,6 @@ for {set round 1} {$round <= 8 && [sta::time_sta_ui [sta::worst_slack_cmd max]] 
         [$copy findITerm $pin_name] connect $net
       }
       dict set new_names $copy_name 1
-      lappend removed_cells $name
       incr copied
     }
   }
@@ -276,8 +275,15 @@ if {[moved_start_cells "fill"] > 0} {
   utl::error FLW 957 "start cells moved"
 }
 check_placement
+set removed_cells {}
+foreach name [dict keys $start_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed_cells $name
+  }
+}
 set file [open $::env(RESULTS_DIR)/6_eco_removed.txt w]
 puts $file [join [lsort $removed_cells] "\n"]
 close $file
+utl::info FLW 964 "[llength $removed_cells] start cells removed in all"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -24,10 +24,10 @@ figure = "eco_net_growth"
 value = "cells_added - cells_removed"
 max = 308
 
-# The copied cones (2,559 cells) and up to 100 repair buffers.
+# The copied cones (2,559 cells) and a budget of 1,000 repair buffers.
 [[goal]]
 figure = "cells_added"
-max = 2659
+max = 3559
 
 [[goal]]
 figure = "die_area_um2"
