@@ -240,3 +240,255 @@ to R19.
        outline.
      - Marked as replaced where they differ.
      - None needed.
+
+Review of release 1.1
+---------------------
+
+The plan for release 1.1, rounded scores as a functional ECO on the 1.0
+layouts, had the same kind of reading. Its findings are fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R20
+     - serious
+     - The top's flow reads the lane's abstract and Liberty from the lane's
+       base results and follows their dates. An ECO that wrote its views
+       there would make a clean build lay out the tops on the ECO'd lane, so
+       the 1.0 tops would never exist and both would be laid out again.
+     - The ECO writes the flow variant ``eco``; the 1.0 lane results are never
+       rewritten, and every 1.1 configuration and script reads the variant.
+     - The make signoff of the release and the tops' ``frozen`` tables against
+       the 1.0 tops (sign-off of ``tarifa_dsel_eco`` and ``tarifa_dsel_b_eco``).
+   * - R21
+     - serious
+     - Flat timing had +1.8 ps at the slow corner in the func mode, counted
+       from the mean clock arrival of all registers, two thirds of them in the
+       lanes. Lane registers 2.7 ps later move that mean 1.8 ps, and a frozen
+       top netlist would forbid the remedy of resizing a clock-pin buffer.
+     - A top may take an ECO for any miss that the ECO'd lane causes; the tops
+       freeze ``logic``, not ``netlist``; the lane's mean latency is compared
+       with 1.0's.
+     - Flat timing of both revisions in release 1.1; the lane's latency
+       against 1.0's in the ECO record (slow corner 253.3 to 253.7 ps).
+   * - R22
+     - serious
+     - Gate names differ between two syntheses, so every gate of a copied cone
+       counts as added, about 2,700 a lane, against a goal of twice the cells
+       that rounding adds.
+     - Goals on the net growth (``cells_added - cells_removed``) at most twice
+       the synthesized growth, and on ``cells_added`` at most the copied cones
+       and the repair buffers.
+     - The lane ECO's ``goals`` and ``frozen`` figures in its sign-off.
+   * - R23
+     - minor
+     - The array difference has one fraction bit, so half of its values are
+       ties at shift 0. Round half up moves the mean error from -0.25 to +0.25
+       of a step, and flat noise (D = -0.5) scores 1.
+     - Ties to even: D = -0.5 scores 0, 1.5 scores 2, 2.5 scores 2.
+     - ``+test=rounding`` (run after ``+test=random``): ties at odd and even
+       steps at every shift of every detector, one LSB either side, both
+       signs; the model's self-check holds the worked values.
+   * - R24
+     - minor
+     - The ECO adds a synthesis, placement, routing, extraction and views to
+       the lane's chain, and CI would grow to 40 to 50 minutes or leave the
+       released lane unproven.
+     - The ECO runs beside revision A's top, which does not depend on it.
+     - CI's duration on a clean clone, in the README.
+   * - R25
+     - minor
+     - With the specification only in the ECO's copy, the delivered document
+       would still state truncation, and D = +0.75 at shift 0 would read 0
+       where the design gives 1.
+     - The specification is edited in place with both releases' rules; the
+       RTL, model and testbench changes are patches in ``eco/``.
+     - The specification, section Detectors.
+
+Mutants alive after release 1.0
+-------------------------------
+
+The mutant check of the 1.0 release run left ten mutants alive: lane 7, 9, 16,
+106 and 109, crossbar 7, 25 and 28, and top 12 and 20, numbered as the check
+prints them at each level. We found each one in the mutated netlist and
+followed it to the top's pins. The testbench reaches the partitions only
+through the top, so a change that the top never passes on cannot be tested
+there, even where a partition port carries it.
+
+Two of the ten change what the host sees on the register port, and the 1.1
+testbench now catches both. The other eight change no port of the top, for
+the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 50
+
+   * - id
+     - mutant
+     - change
+     - why no port shows it
+   * - M1
+     - lane 7
+     - ``scan_en`` inverted at the test enable of the stage-9 clock gate, so
+       the lane's output registers load in every cycle.
+     - In ``func`` stage 9 then reloads what stage 8 has held since its
+       last load, and in ``shift`` it loads only with a word. Either way the
+       lane's result ports differ only while ``res_valid`` is low (after a
+       core reset or from power-up), and the crossbar stores a lane's result
+       only for a valid word.
+   * - M2
+     - lane 9
+     - ``clk`` inverted at the write clock of the first previous-line
+       register file of the absolute detector, so each word is written at
+       the falling edge, half a cycle early, with the same address and data.
+     - Reads are taken at rising edges. At the rising edge after the write
+       the lane reads the next word's column, so no read falls between the
+       two write times.
+   * - M3
+     - lane 16
+     - ``read_request`` resets to 1, so in the first cycle after the lane's
+       reset ``cb_rdata`` carries the register at ``cb_addr`` instead of 0.
+     - The lane leaves reset one edge after the top's register bus, and the
+       bus launches a read no earlier than the edge after that. It takes
+       ``cb_rdata`` three edges after the launch ("tarifa-dsel interface",
+       Register bus), when the pulse has passed. A lane-level testbench would
+       see it.
+   * - M4
+     - lane 106
+     - ``word_position`` resets to 1 instead of 0.
+     - The count matters only for a word that reaches the lane before the
+       first swath marker after a reset. After a core reset the top passes
+       no pixel word until one carries ``pix_swath`` ("tarifa-dsel
+       specification", Pixel stream), and that word loads the count itself.
+   * - M5
+     - lane 109
+     - ``table_switch`` taken from ``pix_swath`` alone, without
+       ``pix_valid``.
+     - The top's input register raises a lane's ``pix_swath`` only together
+       with its ``pix_valid``.
+   * - M6
+     - crossbar 7
+     - ``clk`` inverted at the clock of the row gate of side-array word 84,
+       so the row loads at the falling edge, half a cycle early, with the
+       same data.
+     - The read address runs one word ahead of the write, so while word 84
+       is written the crossbar reads word 85. No rising edge samples word 84
+       in that half cycle.
+   * - M7
+     - crossbar 25
+     - The reset no longer clears the active detector table.
+     - The table's clock gate is enabled by the reset, so during a reset the
+       active table loads the staged one, which the first reset edge clears.
+       Both are 0 from the second reset edge on, and the crossbar's reset
+       follows ``rst_n``, which is low for at least 16 cycles.
+   * - M8
+     - crossbar 28
+     - Bit 9 of the slot multiplexer's index for slot 19, lane 2, inverted.
+     - The index of a score in the 256-bit chosen word is at most 248, and
+       Yosys gives it 10 bits, the top one a sign. At 1 that bit puts every
+       access out of range, which Yosys reads as x and the simulator,
+       keeping the 8 bits that the word needs, reads as the right score. In
+       the design the bit is a constant 0, which synthesis removes.
+
+The two register-port mutants are caught by checks that the 1.1 testbench
+makes in every run, so they need no run of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 50
+
+   * - id
+     - mutant
+     - change
+     - caught by
+   * - M9
+     - top 12
+     - The first stage of the ``host_clk`` reset synchronizer stuck at 1, so
+       ``host_rst_n`` never resets the host side of the register port and
+       ``cfg_rdata`` keeps its value through a host reset.
+     - ``cfg_rdata`` must read 0 in the first ``host_clk`` cycle after a host
+       reset, which clears the register-port block ("tarifa-dsel
+       specification", Resets). ``+test=resets`` now ends with a read of
+       ``ID`` and a host reset, so that the reset has a value to clear.
+   * - M10
+     - top 20
+     - ``capture_enable`` stuck at 1, so ``cfg_rdata`` follows the core's
+       read data in every ``host_clk`` cycle and shows the data of an access
+       two cycles before ``cfg_ack`` rises.
+     - ``cfg_rdata`` may change only in the cycle in which ``cfg_ack`` rises
+       ("tarifa-dsel specification", Clocks), or with a host reset.
+
+We ran the mutant check (``--only mutants -j 4``) at each level three times:
+on the 1.0 sources with the release configurations, on the 1.0 sources with
+the new checks alone, and on the 1.1 sources that ``make eco-sources`` builds
+from both patches. The crossbar kept its 1.0 configuration, and its 1.1 run
+took the 1.1 testbench files in place of the 1.0 ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 16 16 30
+
+   * - level
+     - sources
+     - all
+     - control
+     - survivors
+   * - lane
+     - 1.0
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 7, 9, 16, 106, 109
+   * - lane
+     - 1.0, new checks
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 7, 9, 16, 106, 109
+   * - lane
+     - 1.1
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 7, 9, 18, 106, 109
+   * - crossbar
+     - 1.0
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 7, 25, 28
+   * - crossbar
+     - 1.0, new checks
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 7, 25, 28
+   * - crossbar
+     - 1.1
+     - 27 of 30 (90%)
+     - 20 of 20 (100%)
+     - 7, 25, 28
+   * - top
+     - 1.0
+     - 28 of 30 (93.3%)
+     - 20 of 20 (100%)
+     - 12, 20
+   * - top
+     - 1.0, new checks
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+     - none (12 and 20 fail ``+test=ecc``)
+   * - top
+     - 1.1
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+     - none (12 and 20 fail ``+test=core_reset``)
+
+The rounded scores move the lane's draw, so the ``read_request`` reset
+mutant (M3) is lane 18 in the 1.1 run. Each top run also set one mutant aside
+by rule, as the 1.0 run did. These runs were made while the patches were
+written, on scratch configurations that are not kept; the sign-off runs of
+release 1.1 repeat the lane's and the top's mutant checks on the final
+patches. The 1.1 testbench has 12 runs, since sign-off takes no more: the
+rounding test follows the random one in the same run (``+then=rounding``).

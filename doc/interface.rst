@@ -66,6 +66,14 @@ word of the word on the pixel pins in cycle ``n`` is on the result pins in
 cycle ``n + 144``. ``res_line``, ``res_swath`` and ``res_data`` are 0 in
 cycles with ``res_valid`` low.
 
+A detector's score is its difference, scaled by the score shift of the
+word's region (``REGION[r]`` bits ``[4:2]``) and narrowed to 8 bits
+("tarifa-dsel specification", section Detectors). Release 1.0 truncates.
+Release 1.1 rounds to the nearest step, ties to even, for either sign of the
+difference. The ports, the registers and their reset values, ``ID``
+included, are the same in both releases, so the host cannot tell them apart
+on the register port.
+
 Reference stream and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

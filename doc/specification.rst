@@ -124,15 +124,44 @@ ranges): a sum or difference of ``(a downto b)`` and ``(c downto d)`` spans
 ``(max(a,c)+1 downto min(b,d))``, a product ``(a+c+1 downto b+d)``. Pixels are
 ``ufixed(11 downto 0)`` and enter the signed datapaths as
 ``sfixed(12 downto 0)``. No datapath rounds or saturates before its single
-narrowing to the 8-bit score, which truncates:
+narrowing to the 8-bit score. ``D`` is the detector's difference in real units
+and ``shift`` (0 to 7) comes from the word's own region. The narrowing is the
+one rule that differs between the releases:
 
-    ``score = min(255, floor(|D| * 2^(-shift)))``
+=======  =================================================  ==============================================
+release  score                                              narrowing
+=======  =================================================  ==============================================
+1.0      ``min(255, floor(|D| * 2^(-shift)))``              truncates
+1.1      ``min(255, round_half_even(|D| * 2^(-shift)))``    rounds to the nearest step, ties to even
+=======  =================================================  ==============================================
 
-where ``D`` is the detector's difference in real units and ``shift`` (0 to 7)
-comes from the word's region. Detectors work on columns inside their own band
-and replicate the band's first column where a column left of it is needed.
-On line 0 of a swath, where no previous line exists, the current line stands
-in for the previous line in both the die-to-die and the absolute detector.
+In release 1.1 a value that lies exactly halfway between two steps takes the
+even one. The rule works on ``|D|``, so a negative difference rounds as the
+positive one of the same size. Saturation comes after the rounding, so 255.5
+steps round to 256 and score 255. For the array compare (one fraction bit) at
+shift 0:
+
+==========  ================  ================
+``D``       score, 1.0        score, 1.1
+==========  ================  ================
+-0.5        0                 0
+1.5         1                 2
+2.5         2                 2
+254.5       254               254
+255.5       255               255
+256 and up  255               255
+==========  ================  ================
+
+Some scores are 0 by rule and stay 0 in both releases: every score of a
+region whose detector is none, and every die-to-die score of a word whose
+die-to-die result is invalid (its reference word missing or misaligned). An
+array result that is not valid falls back to the die-to-die score of its
+word, which in release 1.1 is the rounded score.
+
+Detectors work on columns inside their own band and replicate the band's
+first column where a column left of it is needed. On line 0 of a swath, where
+no previous line exists, the current line stands in for the previous line in
+both the die-to-die and the absolute detector.
 
 In the formulas, ``P`` is the live line ``y``, ``P1`` the live line ``y-1``,
 ``R0`` the reference line ``y``, ``R1`` the reference line ``y-1``, and
