@@ -110,9 +110,16 @@ T39    2026-12-26  top B     GDS, sign-off    +10.0       0           +13.6     
 T40    2026-12-26  top       GDS, flat        +9.8        0           +19.2      --                              0          --              outline_a
 T41    2026-12-26  top B     GDS, flat        +12.0       0           +17.1      --                              0          --              outline_a
 T42    2026-12-26  top       GDS, flat        +8.8        0           +19.2      --                              0          --              outline_a
+E1     2026-12-26  lane ECO  detailed route   --          --          --         7,924 tracks (incremental)      9,476      --              eco_lane_1_1
+E2     2026-12-26  lane ECO  GDS              -611.3      -33,084     +13.8      200 tracks (incremental)        0          --              eco_lane_1_1
+E3     2026-12-26  lane ECO  GDS              -356.6      -38,726     +13.8      --                              0          --              eco_lane_1_1
+E4     2026-12-26  lane ECO  GDS              -102.9      -2,388      +13.8      --                              0          --              eco_lane_1_1
+E5     2026-12-26  lane ECO  GDS              +9.4        0           +13.8      --                              0          --              eco_lane_1_1
+E6     2026-12-26  lane ECO  GDS, sign-off    +9.0        0           +13.8      --                              0          --              eco_lane_1_1
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
-T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so
+E1 to E6 are release 1.1's ECO of the routed lane L21 (its rebuilt 1.0 layout), on the RTL that
+``eco/`` patches; E1 did not close its route, so it has no timing. T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so
 its timing figures are sign-off's and its area is that of T3. WNS of the top at global route is
 that of the functional paths. The flow's own worst path there
 runs from ``scan_en`` into the ``host_clk`` clock gates (-287 to -341 ps), which the sign-off modes

@@ -13,6 +13,21 @@ dsel_lane,setup_slack_ns,0.028382
 dsel_lane,synth_cells,24815
 dsel_lane,timed_endpoints,23454
 dsel_lane,wire_length_um,212804
+dsel_lane_eco,bench_gpixel_per_s,43.202
+dsel_lane_eco,bench_latency_cycles,144
+dsel_lane_eco,cell_area_um2,4796.41
+dsel_lane_eco,core_area_um2,10475.6
+dsel_lane_eco,die_area_um2,10475.6
+dsel_lane_eco,eco_net_growth,1497
+dsel_lane_eco,excepted_endpoints,0
+dsel_lane_eco,exceptions,2
+dsel_lane_eco,hold_slack_ns,0.012702
+dsel_lane_eco,period_ns,0.7407
+dsel_lane_eco,power_mw,108.075
+dsel_lane_eco,setup_slack_ns,0.018044
+dsel_lane_eco,synth_cells,24507
+dsel_lane_eco,timed_endpoints,23454
+dsel_lane_eco,wire_length_um,224241
 dsel_xbar,bench_gpixel_per_s,43.202
 dsel_xbar,bench_latency_cycles,144
 dsel_xbar,cell_area_um2,4907.77
