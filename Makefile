@@ -339,4 +339,18 @@ eco-top: eco-lane
 	  || { tail -20 $(ECO_TOP_BUILD)/finish.log; exit 1; }; \
 	mv $(ECO_TOP_BUILD)/inputs.sha256.new $(ECO_TOP_BUILD)/inputs.sha256
 
+# RELEASE 1.1 LANE REVIEW
+# Both read the layouts that eco-lane left and build nothing. The picture runs under -gui on the
+# offscreen platform, because highlight groups are refused without the GUI. Keep -exit there, or
+# a failing script leaves the GUI waiting instead of ending the target.
+.PHONY: eco-layers eco-picture
+eco-layers:
+	python3 scripts/gds_layers_diff.py $(ECO_LANE_BASE)/6_final.gds $(ECO_LANE_RESULTS)/6_final.gds --top dsel_lane \
+	  --tile 40 --threads 4 --output $(ECO_LANE_BUILD)/layers_diff.txt
+
+eco-picture:
+	PICTURE_LEFS="$(call LEVEL_LEFS,dsel_lane)" PICTURE_BASE_DEF=$(ECO_LANE_BASE)/6_final.def \
+	  PICTURE_DEF=$(ECO_LANE_RESULTS)/6_final.def PICTURE_PNG=runs/dsel_lane_eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -no_splash flow/eco_picture.tcl
+
 include handoff.mk

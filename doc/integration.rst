@@ -358,6 +358,32 @@ revisions apart. The pin comparison of the release ``make signoff`` of commit ``
 pins compared, 960 equal, 259 result pins moved 10.8 um west in order on M4, and each supply
 net's straps west of the edge equal, with two of each gone with the strip.
 
+Release 1.1
+-----------
+
+Release 1.1 rounds every score to the nearest step, ties to even ("tarifa-dsel specification",
+section Detectors). The change lies inside the lanes and was made as an ECO on the released
+layouts, so most of what the chip holds of 1.0 stays.
+
+==============================  ==========================================================
+item                            release 1.1 against release 1.0
+==============================  ==========================================================
+ports, registers, ``ID``        unchanged; the host cannot tell the releases apart
+latency, throughput             unchanged (144 cycles, 43.202 Gpixel/s)
+lane netlist and GDS            changed: 1,896 cells added, 399 removed, none moved
+lane abstract                   unchanged, byte for byte
+lane Liberty and latency        changed; mean clock arrival 0.2 to 0.4 ps later
+crossbar layouts and views      unchanged (abstract, netlist, Liberty, SPEF by checksum)
+top layouts                     unchanged; GDS merged again with the lanes' new layout
+top Liberty                     changed through the lanes' arcs; abstract unchanged
+power, one copy                 lanes 108.08 mW each against 107.86 mW (typical)
+==============================  ==========================================================
+
+The layers whose shapes change in the lane's GDS are listed in ``runs/eco_lane_layers.txt``. Since
+cells are added and removed, the base layers change as well as the metal, so every mask of the
+lane is new. The hand-off of release 1.1 (``make handoff``) gathers the same files as 1.0's;
+``runs/handoff_compare_1_1.txt`` lists which of them changed.
+
 Estimated and unchecked
 -----------------------
 

@@ -84,29 +84,65 @@ not adopted, since the plan's RTL had been verified).
 The ECO of record
 -----------------
 
+E6 is the layout that sign-off judged (``runs/dsel_lane_eco_signoff.txt``, a ``--record`` run of
+``signoff/dsel_lane_eco.toml`` on the working build of ``188bc72``). The ``frozen`` figures are
+sign-off's; the split of the added cells is the ECO's log (``build/eco/lane/eco.log``).
+
 ========================================  ==========================================
-step                                      E6
+figure                                    E6
 ========================================  ==========================================
-cells added by the netlist step           807
-start cells removed by the netlist step   299
-start cells copied in place               100 (one round)
-repair buffers                            989 (3 design, 983 setup, 3 hold)
-start cells removed in all                399 (``signoff/dsel_lane_eco_frozen.toml``)
-start cells moved                         0 (checked after every placing step)
-start nets with changed pins              907
+cells added                               1,896: 807 by the netlist step, 100 copies
+                                          in place, 989 repair buffers
+cells removed                             399: 299 left without a load, 100 copied
+cells resized                             0 (start cells; new cells are sized freely)
+cells moved                               0
+nets rerouted                             3,248
 router violations                         0
 ========================================  ==========================================
 
-The lane's views change little. Its abstract equals 1.0's byte for byte (``make
-lane-pin-compare``), so the tops read the same pins and blockages. Its mean register clock
-latency rose by 0.2 to 0.4 ps:
+Sign-off passed 28 checks, frozen among them (ports, pins, pin order, outline, clock tree and
+placement against the 1.0 lane, with the 399 removed cells excepted), equiv against the patched
+synthesis and rtl against the patched RTL. The goal on the net growth failed, and stands in
+``signoff/pending``: 1,896 added less 399 removed is 1,497 cells, against 308, twice the growth
+that synthesis shows over the cones. The netlist step alone grows the lane by 508 cells, since it
+keeps 2,201 gates of the old cones that the new ones share, and closing setup on the new cones
+took 989 buffers (875 with no setup margin in the ECO, which then ends at +0.1 ps in the flow's
+report). No ECO we tried met both. The other goals passed: no start cell moved, 1,896 cells added
+against the budget of 3,559 (the copied cones and 1,000 repair buffers), die area unchanged.
 
-=========  ===========  ===========
-corner     1.0 (ps)     1.1 (ps)
-=========  ===========  ===========
-slow       253.3        253.7
-typical    183.0        183.2
-fast       143.0        143.2
-=========  ===========  ===========
+======================================  ==============  ==============
+lane, sign-off                          1.0 (L21)       1.1 (E6)
+======================================  ==============  ==============
+setup, func, SS (ps)                    +28.4           +18.0
+hold, func, FF (ps)                     +12.7           +12.7
+power, typical, workload (mW)           107.86          108.08
+wire length (um)                        212,804         224,241
+cell area (um2)                         4,657.7         4,796.4
+placed cells, utilization               --              34,564, 68.4%
+views' mean latency, SS / TT / FF (ps)  253.3 / 183.0   253.7 / 183.2
+                                        / 143.0         / 143.2
+IR drop                                 0.73%           0.73%
+port skew (ps)                          14.4            14.5
+coverage, lines and branches            100%, 100%      100%, 100%
+mutants, all and control                27, 18 of 30    27, 18 of 30
+                                        and 20          and 20
+======================================  ==============  ==============
 
-The flow's report of the routed ECO gives setup +9.0 ps at the slow corner and hold +13.8 ps.
+The 1.0 figures are those of the release run of ``c996aea`` (``runs/signoff.csv`` as released);
+the views' latency is that of the rebuilt 1.0 lane, whose parasitics equal the released ones by
+checksum. The lane's abstract equals 1.0's byte for byte (``make lane-pin-compare``), so the tops
+read the same pins and blockages.
+
+Masks
+-----
+
+``make eco-layers`` compares the two GDS files layer by layer (``scripts/gds_layers_diff.py``,
+``runs/eco_lane_layers.txt``). 24 of the lane's 40 layers differ: gate cut, active, local
+interconnect, V0, M1 to M6 with V1 to V5, and the threshold implants (SLVT, LVT) and SDT, where
+cells were added, removed or swapped; the pin layers differ in their labels. Well, fin, the
+N and P selects and the boundary are unchanged. The ECO therefore needs new masks for most of the
+lane's layers, as any change of cells does.
+
+``runs/dsel_lane_eco.png`` (``make eco-picture``) draws the ECO's layout with its 1,896 new cells
+marked (magenta), with the 930 fill cells that changed (green). The new cells gather in a few
+areas between the register files and along the lane's south edge.

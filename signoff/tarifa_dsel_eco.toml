@@ -15,14 +15,16 @@ gds = "build/flow/tarifa_dsel/results/asap7/tarifa_dsel/eco/6_final.gds"
 name = "dsel_xbar"
 lef = "build/flow/dsel_xbar/results/asap7/dsel_xbar/base/dsel_xbar.lef"
 gds = "build/flow/dsel_xbar/results/asap7/dsel_xbar/base/6_final.gds"
+report = "build/signoff/dsel_xbar/report.json"
 lib = { slow = "build/flow/dsel_xbar/results/asap7/dsel_xbar/base/dsel_xbar_slow.lib", typical = "build/flow/dsel_xbar/results/asap7/dsel_xbar/base/dsel_xbar_typical.lib", fast = "build/flow/dsel_xbar/results/asap7/dsel_xbar/base/dsel_xbar_fast.lib" }
 
 # LANES
-# Routed views of the lane, one timing view a corner.
+# Routed views of the lane's ECO, one timing view a corner, and its sign-off run.
 [[macro]]
 name = "dsel_lane"
 lef = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/dsel_lane.lef"
 gds = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/6_final.gds"
+report = "build/signoff/dsel_lane_eco/report.json"
 lib = { slow = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/dsel_lane_slow.lib", typical = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/dsel_lane_typical.lib", fast = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/dsel_lane_fast.lib" }
 
 # 1.0 LAYOUT
