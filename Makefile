@@ -186,7 +186,8 @@ signoff:
 	$(MAKE) -k signoff-scripts || failed=1; \
 	$(MAKE) -k signoff-scripts REVISION=b || failed=1; \
 	$(MAKE) -k reset-check RESET_SOURCES=$(ECO_SOURCES)/ || failed=1; \
-	$(MAKE) -k pin-compare pin-compare-bad lane-pin-compare || failed=1; \
+	$(MAKE) -k pin-compare pin-compare-bad lane-pin-compare top-layout-compare || failed=1; \
+	$(MAKE) -k top-layout-compare REVISION=b || failed=1; \
 	exit $$failed
 
 # SIGN-OFF SCRIPTS
@@ -338,6 +339,15 @@ eco-top: eco-lane
 	$(eco_top_make) do-6_report do-gds > $(ECO_TOP_BUILD)/finish.log 2>&1 \
 	  || { tail -20 $(ECO_TOP_BUILD)/finish.log; exit 1; }; \
 	mv $(ECO_TOP_BUILD)/inputs.sha256.new $(ECO_TOP_BUILD)/inputs.sha256
+
+# The 1.1 top of a revision keeps its 1.0 layout exactly while no miss needs a top ECO. Sign-off
+# cannot compare a layout with itself, so this compares the two DEFs and fails on any difference,
+# after which the top's frozen table would take the 1.0 DEF as its start.
+.PHONY: top-layout-compare
+top-layout-compare:
+	@cmp $(ECO_TOP_BASE)/6_final.def $(ECO_TOP_RESULTS)/6_final.def \
+	  && echo "top-layout-compare: revision $(REVISION)'s 1.1 top has its 1.0 layout, DEF equal byte for byte" \
+	  || { echo "top-layout-compare: revision $(REVISION)'s 1.1 top differs from its 1.0 layout"; exit 1; }
 
 # RELEASE 1.1 LANE REVIEW
 # Both read the layouts that eco-lane left and build nothing. The picture runs under -gui on the

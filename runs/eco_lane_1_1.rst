@@ -137,7 +137,9 @@ Masks
 -----
 
 ``make eco-layers`` compares the two GDS files layer by layer (``scripts/gds_layers_diff.py``,
-``runs/eco_lane_layers.txt``). 24 of the lane's 40 layers differ: gate cut, active, local
+``runs/eco_lane_layers.txt``, 61 to 88 s in 40 um tiles on 4 threads). The script found no change
+comparing either file with itself, and flagged M3 alone on a copy of the 1.0 file with one square
+micron added there, and M7 as a layer only in the second file on a copy with a square added on M7. 24 of the lane's 40 layers differ: gate cut, active, local
 interconnect, V0, M1 to M6 with V1 to V5, and the threshold implants (SLVT, LVT) and SDT, where
 cells were added, removed or swapped; the pin layers differ in their labels. Well, fin, the
 N and P selects and the boundary are unchanged. The ECO therefore needs new masks for most of the

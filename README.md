@@ -14,22 +14,39 @@ netlists and the same lane layout.
 
 ![Routed top level, revision A](runs/tarifa_dsel_routed.png)
 
-**Status: release 1.0.** `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of
+**Status: release 1.0 is signed off; release 1.1 is not.** Release 1.1 rounds every score to
+the nearest step, ties to even, where 1.0 truncates ("tarifa-dsel specification", section
+Detectors). It is made as a functional ECO on the released layouts: `rtl/`, `model/` and `tb/` stay
+as released, `make eco-sources` applies the patches in `eco/` to a copy, `make eco-lane` changes
+the rebuilt 1.0 routed lane to the patched netlist (flow variant `eco`), and `make eco-top` times
+each revision's 1.0 top again with the lane's new views. In the working build of `aa0c668` the
+lane's ECO passed 28 of sign-off's checks, frozen placement and clock tree among them, and met
+timing (setup +18.0 ps, hold +12.7 ps), but misses its goal on net cell growth (1,497 cells
+against 308, listed in `signoff/pending`), so its run is not PASS and the tops' `levels` check
+cannot pass on it. The crossbars are unchanged and pass as in 1.0. No `make signoff` of release
+1.1 has run from a clean checkout yet, and no `v1.1` tag exists. The ECO is recorded in
+`runs/eco_lane_1_1.rst` (runs E1 to E6).
+
+Release 1.0: `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of
 commit `c996aea` with an empty build folder built both revisions (runs L21, X16, T42, X17 and
 T41 in `runs/runs.rst`; the layouts equal those runs by checksum) and ran for 3 h 27 min (12,393 s). With the
 release bars applied at every level it gave SIGNOFF PASS for `dsel_lane`, `dsel_xbar` and
 `tarifa_dsel` (revision A) and for `dsel_xbar_b` and `tarifa_dsel_b` (revision B, with `frozen` ports and pin order against revision A). The project's scripts in that run all passed on both revisions: scan shift of all 44 chains, the four-state reset check, flat timing at both corners in both modes, SLVT share and cells, utilization and channels, summed IR drop, and the pin comparison (which also failed, as it must, on its input with one pin moved a track). The
 outline with the map beside the lanes holds lanes at 62.0% and the crossbar at 51.8% after
 placement (targets 63% and 52%), revision B's crossbar at 55.8% (57% within two points), every
-channel at most 9.93 um. The RTL is frozen at commit `3907fdb`. Later commits change only
-records, pictures, the hand-off manifests (built in the release checkout), the integration notes
-and this file; tag `v1.0` names `c996aea`.
+channel at most 9.93 um. The RTL is frozen at commit `3907fdb`; tag `v1.0` names `c996aea`, and
+the 1.0 configurations (`signoff/dsel_lane.toml`, `tarifa_dsel.toml`, `tarifa_dsel_b.toml`) still
+sign it off from the same build.
 
-## Targets and results
+## Targets and results, release 1.0
 
 Figures come from the sign-off runs and the project's scripts of the `make signoff --release` of
 `c996aea` (L21, X16, T42, X17, T41). The lane and crossbar layouts are unchanged since the
-sign-off of record of `3fdc6dc`, with the same figures.
+sign-off of record of `3fdc6dc`, with the same figures. The 179,342 placed cells stand against the
+requirements' figure of about 280,000 because the plan's size was corrected at the first
+synthesis: with `PIXELS` at 8, the top of its range, the lanes' arithmetic maps onto about 60%
+fewer cells than the plan assumed (`runs/synthesis_a.rst`, section PIXELS), and no logic is added
+to reach the planned size.
 
 | target | requirement | revision A | revision B | check |
 |---|---|---|---|---|
@@ -59,28 +76,41 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench`, the coverage check and the mutants at every
-level, the testbench again in the simulator in four states, and the four-state reset check. In
-parallel it builds every level of revision A and then revision B's crossbar and top to GDS,
-fails on a router violation or a negative final slack that `signoff/pending` does not list
-(`scripts/check_route.py`), runs `signoff run --early` on each placed database, proves revision
-A's last netlist of each level equal to the RTL, and holds the placed levels to the floorplan and
-scan targets (`scripts/check_floorplan.tcl`).
+It first applies the release 1.1 patches (`make eco-sources`), then runs `signoff run --only
+lock,design,bench`, the coverage check and the mutants at every level, the bench of the lane's
+ECO on the patched sources, the testbench again in the simulator in four states, and the
+four-state reset check. In parallel it builds every level of revision A, with the lane's ECO
+beside revision A's top, and then revision B's crossbar and top, to GDS; it fails on a router
+violation or a negative final slack that `signoff/pending` does not list
+(`scripts/check_route.py`, the ECO's last route included), runs `signoff run --early` on each
+placed database, proves revision A's last netlist of each level and the ECO's layout equal to
+their RTL, and holds the placed levels to the floorplan and scan targets
+(`scripts/check_floorplan.tcl`).
 
 Other targets: `make layout` (add `REVISION=b` for revision B), `make flow-LEVEL` (the layout
-flow of one level), `make pictures` and `make routed-pictures`, `make handoff` (the hand-off
-views of both revisions, with a manifest), `make pin-compare` (revision B's top pins against
-revision A's), and `make signoff`, which builds both revisions from scratch, runs the sign-off
-command on each level of each, and then the project's own checks for each revision (scan shift
-simulation, flat timing, SLVT share and cell count, utilization and channels, summed IR drop),
-the four-state reset check and the pin comparison. `SIGNOFF_RUN_ARGS=--record` renews
-`runs/signoff.csv` from the run, and `SIGNOFF_RUN_ARGS=--release` applies the release bars.
+flow of one level), `make eco-lane` (release 1.1's lane ECO, after the 1.0 lane), `make eco-top`
+(a revision's 1.1 top, after its 1.0 top), `make eco-layers` and `make eco-picture` (the ECO's
+changed GDS layers and a picture of its new cells), `make pictures` and `make routed-pictures`,
+`make handoff` (the hand-off views of both revisions of release 1.1, with a manifest;
+`HANDOFF_RELEASE=1.0` for 1.0), `make pin-compare` (revision B's top pins against revision A's),
+`make lane-pin-compare` (the lane's abstract of 1.1 against 1.0's), and `make signoff`, which
+builds both revisions' 1.0 layouts from scratch, the lane's ECO and both 1.1 tops, runs the
+sign-off command on release 1.1's levels (`dsel_lane_eco`, `dsel_xbar`, `dsel_xbar_b`,
+`tarifa_dsel_eco`, `tarifa_dsel_b_eco`), and then the project's own checks for each revision
+(scan shift simulation, flat timing, SLVT share and cell count, utilization and channels, summed
+IR drop), the four-state reset check on the patched sources and the pin comparisons.
+`SIGNOFF_RUN_ARGS=--record` renews `runs/signoff.csv` from the run, and
+`SIGNOFF_RUN_ARGS=--release` applies the release bars. `SCRIPTS_RELEASE=1.0` runs the scripts on
+release 1.0 from the same build.
 
-CI routes every level of both revisions. On a clean clone of `b8ef316` with an empty HOME,
-`.ci/run` passed in 2,548 s (42 minutes) on a machine that ran the release `make signoff` at the
-same time; alone, on a clean clone of `3d5e980`, it took 1,765 s (29 minutes). Its router checks
-read the slacks of the runs of record: lane +23.8 ps, crossbar +23.1 ps, top +8.8 ps, revision
-B's crossbar +22.1 ps and top +12.0 ps (hold +13.4 to +19.2 ps), 0 router violations.
+CI routes every level of both revisions and the lane's ECO. On a clean clone of `aa0c668` with an
+empty HOME, `.ci/run` passed in 1,940 s (32 minutes), on a machine that ran a sign-off of the top
+at the same time. The lane's ECO rebuilt there exactly as in the working build (the same 399
+removed cells, +9.0 ps setup and +13.8 ps hold in the flow's report, 0 router violations), and its
+layout was proved equal to the patched RTL. Its router checks read: lane +23.8 ps, crossbar
++23.1 ps, top +8.8 ps, revision B's crossbar +22.1 ps and top +12.0 ps (hold +13.4 to +19.2 ps),
+0 router violations. Release 1.0's CI, without the ECO, took 1,765 s alone on a clean clone of
+`3d5e980`.
 
 Tools needed: the sign-off command `signoff`, the ORFS flow in `$FLOW_HOME` with the ASAP7
 platform, OpenROAD, OpenSTA, Yosys, Verilator and KLayout. Synthesis, place and route,
@@ -115,20 +145,41 @@ table; the hand-off views of both revisions on the released layouts (`make hando
 in `runs/handoff_manifest_a.txt` and `runs/handoff_manifest_b.txt`); CI through detailed routing
 of both revisions.
 
+Closed for release 1.1 (working build, commits up to the one that records this): the
+specification and interface with both releases' narrowing rules; the patches in `eco/` (RTL of
+`dsel_lane_score`, model, testbench with `+test=rounding` after the random run, and checks that
+catch the top's two surviving mutants of 1.0; the other eight survivors, which no port of the top
+shows, stand in `doc/design_review.rst`); the rounding test fails on the 1.0 RTL
+(`runs/rounding_test_on_1_0.txt`); the lane's ECO with start cells locked, only changed nets
+routed again, repair on new cells (and start cells copied in place) only, its views and its
+proofs; the 1.1 tops on the lane's views with no repair needed (their parasitics, netlists and
+abstracts equal 1.0's); the 1.1 hand-off and its comparison with 1.0's
+(`runs/handoff_compare_1_1.txt`); scan shift of all 44 chains, SLVT and cells, channels and the
+reset check on release 1.1 of both revisions; revision B's pin comparison (unchanged, passed);
+CI with the ECO.
+
 Open:
 
-Nothing of the requirements' targets is open at release 1.0. Weaknesses that stay, with their
-figures:
+* release 1.1 is not signed off. The lane's ECO misses its goal on net cell growth (1,497 cells
+  against 308; `signoff/pending`, with the cause), and since a top's `levels` check needs its
+  partitions' runs to pass, the 1.1 tops cannot pass either; the figures of the 1.1 runs are in
+  the table above;
+* no `make signoff` of release 1.1 from a clean checkout has run, so its duration and verdicts
+  are not known, and `v1.1` is not tagged.
 
-* flat timing meets the slow corner in the func mode with little room (revision A +1.8 ps,
-  revision B +3.7 ps); the partitions' mean clock arrivals are balanced to the top's at the
-  slow corner only;
+Weaknesses that stay, with their figures:
+
+* flat timing meets the slow corner in the func mode with little room (release 1.0: revision A
+  +1.8 ps, revision B +3.7 ps); the partitions' mean clock arrivals are balanced to the top's at
+  the slow corner only;
+* the lane's setup margin fell from +28.4 ps to +18.0 ps with the rounding logic, and its area of
+  cells grew 3.0% (4,657.7 to 4,796.4 um2), 989 repair buffers among the 1,896 new cells;
 * the lanes are placed at 62.0% against the 63% target (within the two points that the outline
   allows);
 * every path into or out of an SRAM is an estimate (typical-only views, derated 10%), the SRAM
   macros have no GDS, and the sign-off power and IR drop rest on assumed SRAM power;
-* sign-off's `drc` ran its deck on a sample of each level's windows, as its notes say (lane 36
-  of 116, crossbar 36 of 165, top 183 of 912; revision B crossbar 36 of 154, top 179 of 893),
-  and a mirrored or rotated placement of the block is not checked;
+* sign-off's `drc` ran its deck on a sample of each level's windows, as its notes say (release
+  1.0: lane 36 of 116, crossbar 36 of 165, top 183 of 912; revision B crossbar 36 of 154, top 179
+  of 893), and a mirrored or rotated placement of the block is not checked;
 * not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop
   and clock slew (see `doc/integration.rst`, section "Estimated and unchecked").
