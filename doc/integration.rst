@@ -376,12 +376,15 @@ lane Liberty and latency        changed; mean clock arrival 0.2 to 0.4 ps later
 crossbar layouts and views      unchanged (abstract, netlist, Liberty, SPEF by checksum)
 top layouts                     unchanged; GDS merged again with the lanes' new layout
 top Liberty                     changed through the lanes' arcs; abstract unchanged
-power, one copy                 lanes 108.08 mW each against 107.86 mW (typical)
+power, one copy                 564.4 mW against 563.5 mW (typical); lanes 108.08 mW each
+                                against 107.86 mW
 ==============================  ==========================================================
 
-The layers whose shapes change in the lane's GDS are listed in ``runs/eco_lane_layers.txt``. Since
-cells are added and removed, the base layers change as well as the metal, so every mask of the
-lane is new. The hand-off of release 1.1 (``make handoff``) gathers the same files as 1.0's;
+The layers whose shapes change in the lane's GDS are listed in ``runs/eco_lane_layers.txt``: 24
+of its 40 layers, namely every metal and via layer up to M6, the front-end layers that cells
+occupy (active, gate cut, local interconnect, V0) and the threshold implants. Well, fin and the
+selects do not change. Since the lane is placed in the top, the top's masks change on the same
+layers. The hand-off of release 1.1 (``make handoff``) gathers the same files as 1.0's;
 ``runs/handoff_compare_1_1.txt`` lists which of them changed.
 
 Estimated and unchecked

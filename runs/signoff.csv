@@ -86,3 +86,18 @@ tarifa_dsel_b,setup_slack_ns,0.010368
 tarifa_dsel_b,synth_cells,6517
 tarifa_dsel_b,timed_endpoints,15966
 tarifa_dsel_b,wire_length_um,266739
+tarifa_dsel_eco,bench_gpixel_per_s,43.202
+tarifa_dsel_eco,bench_latency_cycles,144
+tarifa_dsel_eco,cell_area_um2,2239.71
+tarifa_dsel_eco,core_area_um2,86275.8
+tarifa_dsel_eco,die_area_um2,86365.4
+tarifa_dsel_eco,excepted_endpoints,350
+tarifa_dsel_eco,exceptions,9
+tarifa_dsel_eco,hold_slack_ns,0.018114
+tarifa_dsel_eco,max_delays_ns,29.4814
+tarifa_dsel_eco,period_ns,0.7407
+tarifa_dsel_eco,power_mw,564.431
+tarifa_dsel_eco,setup_slack_ns,0.005864
+tarifa_dsel_eco,synth_cells,6517
+tarifa_dsel_eco,timed_endpoints,15966
+tarifa_dsel_eco,wire_length_um,268519

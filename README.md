@@ -70,6 +70,27 @@ to reach the planned size.
 | coverage | 90% of lines and branches | 100% at the partitions; 99.6% and 99.3% at the top | same netlists | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, crossbar 27 and 20, top 28 and 20 | same netlists | sign-off `mutants` |
 
+## Release 1.1 in the working build
+
+Sign-off runs (`--record`) and the project's scripts on the working build of `188bc72` to
+`0a9ba0e`, whose layouts are the ECO of record E6 and the 1.0 tops (their DEFs equal 1.0's). The
+lane's ECO and the crossbar were signed off whole; the tops too, and then again with `--only
+frozen,goals,levels` after their frozen tables changed (`runs/tarifa_dsel_eco_signoff.txt`).
+
+| level | verdict | setup SS / hold | IR drop | port skew | power | what changed from 1.0 |
+|---|---|---|---|---|---|---|
+| `dsel_lane_eco` | FAIL: goals (net growth 1,497 against 308, listed after the run); 28 checks pass, frozen, equiv and rtl among them | +18.0 / +12.7 ps | 0.73% | 14.5 ps | 108.08 mW | 1,896 cells added, 399 removed, none moved; setup from +28.4 ps; coverage 100%, mutants 27 and 18 of 30 and 20 (`runs/dsel_lane_eco_signoff.txt`) |
+| `dsel_xbar` | PASS (29) | +25.4 / +13.3 ps | 0.61% | 12.6 ps | 116.18 mW | nothing |
+| `tarifa_dsel_eco` | FAIL: levels (the lane's run), frozen and goals (first table); 27 checks pass; frozen passes with the netlist start | +5.9 / +18.1 ps | VDD 0.92%, VSS 1.64% | 33.0 ps | 564.43 mW | layout unchanged; power +0.9 mW from the lanes; mutants 30 of 30 |
+| `dsel_xbar_b` | PASS (30, frozen ports and pin order against revision A) | +23.1 / +13.5 ps | 0.65% | 22.8 ps | 115.97 mW | nothing |
+| `tarifa_dsel_b_eco` | TOPB_VERDICT | TOPB_SLACK | TOPB_IR | TOPB_SKEW | TOPB_POWER | layout unchanged |
+
+Scripts on release 1.1: scan shift of all 44 chains in both revisions; reset check on the patched
+sources; SLVT 15.7% of 185,330 placed cells (A) and 15.2% of 185,416 (B); channels at most 9.93 um;
+pin comparison of B against A unchanged (1,221 pins, 960 equal, 259 moved 10.8 um, passed); the
+lane's abstract equal to 1.0's; the tops' DEFs equal to 1.0's. Flat timing, revision A: SS func setup +0.2 ps and hold +31.0 ps, SS shift +5760.8 / +34.7 ps, FF func +155.2 / +12.7 ps, FF shift +5875.8 / +15.3 ps (1.0: +1.8 ps at SS func, as R21 foresaw). FLAT_B. Summed
+IR drop: IRSUM.
+
 ## Use
 
 The test command, which CI runs through `.ci/run`, is
