@@ -343,22 +343,22 @@ of the 32 chosen scores through the slot map.
 Pipeline and latency
 --------------------
 
-=====================================================  ======
-stage                                                  cycles
-=====================================================  ======
-top west input register (region looked up before it)  1
-lane input register                                    1
-delay-line access and read data register               1
-detector arithmetic                                    6
-lane output register                                   1
-crossbar input register                                1
-retiming buffer read data register                     1
-detector choice and fallback                           1
-slot mux                                               2
-crossbar output register                               1
-line wait at pitch 4                                   128
-total (bound 150)                                      144
-=====================================================  ======
+======================================================  ======
+stage                                                   cycles
+======================================================  ======
+top west input register (region looked up before it)    1
+lane input register                                     1
+delay-line access and read data register                1
+detector arithmetic                                     6
+lane output register                                    1
+crossbar input register                                 1
+retiming buffer read data register                      1
+detector choice and fallback                            1
+slot mux                                                2
+crossbar output register                                1
+line wait at pitch 4                                    128
+total (bound 150)                                       144
+======================================================  ======
 
 The latency is the same for every region and pitch. The partitions' depths
 are fixed, counted in clock edges from their input pins to their output pins:

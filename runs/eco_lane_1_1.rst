@@ -113,8 +113,10 @@ against the budget of 3,559 (the copied cones and 1,000 repair buffers), die are
 ======================================  ==============  ==============
 lane, sign-off                          1.0 (L21)       1.1 (E6)
 ======================================  ==============  ==============
-setup, func, SS (ps)                    +28.4           +18.0
-hold, func, FF (ps)                     +12.7           +12.7
+setup, func, SS / TT / FF (ps)          +28.4 / +135.4  +18.0 / +135.3
+                                        / +161.0        / +161.2
+hold, func, SS / TT / FF (ps)           +37.0 / +23.4   +37.0 / +23.4
+                                        / +12.7         / +12.7
 power, typical, workload (mW)           107.86          108.08
 wire length (um)                        212,804         224,241
 cell area (um2)                         4,657.7         4,796.4
@@ -128,7 +130,9 @@ mutants, all and control                27, 18 of 30    27, 18 of 30
                                         and 20          and 20
 ======================================  ==============  ==============
 
-The 1.0 figures are those of the release run of ``c996aea`` (``runs/signoff.csv`` as released);
+The 1.0 figures are those of the release run of ``c996aea`` (``runs/signoff.csv`` as released),
+but for the slack at each corner, which is that of ``signoff run signoff/dsel_lane.toml --only
+slack`` on the rebuilt 1.0 lane (the same worst figures, +28.4 and +12.7 ps);
 the views' latency is that of the rebuilt 1.0 lane, whose parasitics equal the released ones by
 checksum. The lane's abstract equals 1.0's byte for byte (``make lane-pin-compare``), so the tops
 read the same pins and blockages.
