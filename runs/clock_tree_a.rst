@@ -49,13 +49,13 @@ The views now come with the mean arrival of their registers (``NAME_CORNER.laten
 the tree each partition's clock pin gets BUFx4 cells until its registers' mean meets the top's
 within half a buffer:
 
-==============  ==================  =================  ===========
-pin             before (ps)         after (ps)         target (ps)
-==============  ==================  =================  ===========
-``u_lane0/clk``  250.4              373.7 (4 cells)    368.6
-``u_lane1/clk``  263.1              355.2 (3 cells)    368.6
-``u_xbar/clk``   257.5              290.2 (1 cell)     303.9
-==============  ==================  =================  ===========
+===============  ==================  =================  ===========
+pin              before (ps)         after (ps)         target (ps)
+===============  ==================  =================  ===========
+``u_lane0/clk``  250.4               373.7 (4 cells)    368.6
+``u_lane1/clk``  263.1               355.2 (3 cells)    368.6
+``u_xbar/clk``   257.5               290.2 (1 cell)     303.9
+===============  ==================  =================  ===========
 
 Skew on purpose
 ---------------

@@ -30,14 +30,14 @@ The same run showed a second fault in the constraints: the bound on the reset pi
 the host reset's direct path to ``cfg_ack`` (-3329.5 ps against the 4 ns output budget), which now
 has a bound of its own.
 
-=========  ============  =========  ==========  =========
-level      WNS (ps)      TNS (ps)   placed      SLVT
-                                    cells
-=========  ============  =========  ==========  =========
-lane       -  / +32.1    0          27,150      14.7%
-crossbar   -  / +53.5    0          23,392      0.4%
-top        -26.8 / +50.9  -282.7 / 0  8,361      4.0%
-=========  ============  =========  ==========  =========
+=========  =============  ===========  ==========  =========
+level      WNS (ps)       TNS (ps)     placed      SLVT
+                                       cells
+=========  =============  ===========  ==========  =========
+lane       -  / +32.1     0            27,150      14.7%
+crossbar   -  / +53.5     0            23,392      0.4%
+top        -26.8 / +50.9  -282.7 / 0   8,361       4.0%
+=========  =============  ===========  ==========  =========
 
 The left figure is the first run, the right one the run after the fixes; the partitions did not
 change between them. Over all levels the placed design holds 140,353 cells (four lanes, the
