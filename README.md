@@ -83,13 +83,13 @@ frozen,goals,levels` after their frozen tables changed (`runs/tarifa_dsel_eco_si
 | `dsel_xbar` | PASS (29) | +25.4 / +13.3 ps | 0.61% | 12.6 ps | 116.18 mW | nothing |
 | `tarifa_dsel_eco` | FAIL: levels (the lane's run), frozen and goals (first table); 27 checks pass; frozen passes with the netlist start | +5.9 / +18.1 ps | VDD 0.92%, VSS 1.64% | 33.0 ps | 564.43 mW | layout unchanged; power +0.9 mW from the lanes; mutants 30 of 30 |
 | `dsel_xbar_b` | PASS (30, frozen ports and pin order against revision A) | +23.1 / +13.5 ps | 0.65% | 22.8 ps | 115.97 mW | nothing |
-| `tarifa_dsel_b_eco` | TOPB_VERDICT | +10.4 / +16.1 ps | VDD 0.92%, VSS 1.64% | TOPB_SKEW | TOPB_POWER | layout unchanged |
+| `tarifa_dsel_b_eco` | not finished at this stop: 27 checks passed and none failed before drc (frozen with the netlist start, slack, ir, lvs, mutants among them); levels will fail as for revision A | +10.4 / +16.1 ps | VDD 0.92%, VSS 1.64% | -- | -- | layout unchanged |
 
 Scripts on release 1.1: scan shift of all 44 chains in both revisions; reset check on the patched
 sources; SLVT 15.7% of 185,330 placed cells (A) and 15.2% of 185,416 (B); channels at most 9.93 um;
 pin comparison of B against A unchanged (1,221 pins, 960 equal, 259 moved 10.8 um, passed); the
 lane's abstract equal to 1.0's; the tops' DEFs equal to 1.0's. Flat timing, revision A: SS func setup +0.2 ps and hold +31.0 ps, SS shift +5760.8 / +34.7 ps, FF func +155.2 / +12.7 ps, FF shift +5875.8 / +15.3 ps (1.0: +1.8 ps at SS func, as R21 foresaw). Revision B: SS func +3.4 / +29.6 ps, SS shift +5737.8 / +35.8 ps, FF func +154.7 / +12.7 ps, FF shift +5868.9 / +13.5 ps. Summed
-IR drop: IRSUM.
+IR drop, revision A: VDD 1.63%, VSS 2.37%; revision B needs its top run, which had not ended.
 
 ## Use
 
