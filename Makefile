@@ -292,11 +292,11 @@ eco-lane: $(ECO_LANE_PREREQUISITES) $(SYNTH_BUILD)/dsel_lane_eco/synth.v
 	set -e; rm -f $(ECO_LANE_BUILD)/inputs.sha256; \
 	python3 flow/eco_cones.py --new $(SYNTH_BUILD)/dsel_lane_eco/synth.v --old $(ECO_LANE_BASE)/6_final.v \
 	  --base $(SYNTH_BUILD)/dsel_lane/synth.v --lef $(ECO_LANE_LEFS) --registers $(ECO_LANE_REGISTERS) \
-	  --target $(ECO_LANE_BUILD)/target.v --report $(ECO_LANE_BUILD)/cones.json; \
+	  --target $(ECO_LANE_BUILD)/target.v --report $(ECO_LANE_BUILD)/cones.json --dead $(ECO_LANE_BUILD)/dead.txt; \
 	cp $(ECO_LANE_BASE)/6_final.odb $(ECO_LANE_RESULTS)/6_eco_start.odb; \
 	cp $(ECO_LANE_BASE)/6_final.sdc $(ECO_LANE_RESULTS)/6_eco_start.sdc; \
 	$(call flow_make,dsel_lane) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco_lane.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_TARGET_NETLIST=$(abspath $(ECO_LANE_BUILD)/target.v) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run > $(ECO_LANE_BUILD)/eco.log 2>&1 \
+	  ECO_TARGET_NETLIST=$(abspath $(ECO_LANE_BUILD)/target.v) ECO_DEAD_CELLS=$(abspath $(ECO_LANE_BUILD)/dead.txt) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) run > $(ECO_LANE_BUILD)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_LANE_BUILD)/eco.log; exit 1; }; \
 	grep -E "FLW-095[35]" $(ECO_LANE_BUILD)/eco.log; \
 	cp $(ECO_LANE_RESULTS)/6_1_fill.sdc $(ECO_LANE_RESULTS)/6_final.sdc; \

@@ -174,6 +174,7 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--target", required=True, help="target netlist for the layout")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--dead", required=True, help="list of the old cones' gates that the new cones leave without a load")
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
@@ -294,6 +295,8 @@ def main():
         "start_nets": len(boundary),
     }
     json.dump(report, open(args.report, "w"), indent=1)
+    with open(args.dead, "w") as dead_list:
+        dead_list.write("".join(name + "\n" for name in sorted(dead)))
     print(" ".join(f"{key} {value}" for key, value in report.items()))
 
 

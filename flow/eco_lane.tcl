@@ -63,12 +63,34 @@ proc moved_start_cells {step} {
 remove_fillers
 global_route -start_incremental
 
+# OLD CONES
+# Every gate of the score registers' old fan-in cones that the new cones leave without a load
+# (flow/eco_cones.py lists them) is removed before the netlist step. Left in, the step kept 2,201
+# of them wherever it could prove a net of theirs equal to one of the new cones', and the new cones
+# then ran through gates sized and placed for 1.0: 807 cells came and 299 went, and closing setup
+# took 989 buffers (ECO E6). Without them the new cones come whole, as synthesis made them.
+set stream [open $::env(ECO_DEAD_CELLS)]
+set dead_names [split [string trim [read $stream]] "\n"]
+close $stream
+foreach name $dead_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $start_cells $name]} {
+    utl::error FLW 965 "$name, a dead gate of the old cones, is not a start cell"
+  }
+  odb::dbInst_destroy $inst
+}
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 966 "[llength $dead_names] gates of the old cones removed"
+
 # NEW CONES
 # The target netlist is the routed layout's own with the changed registers' fan-in cones taken
 # from the patched synthesis (flow/eco_cones.py). The netlist step changes the layout until every
-# register, block and port gets the target's signal. It keeps the cells whose nets it proves equal
-# to the target's, removes the gates left without a load, and leaves the detailed wires of every
-# net whose pins change removed.
+# register, block and port gets the target's signal, and keeps the cells whose nets it proves
+# equal to the target's. The detailed wires of every net whose pins change are removed.
 source $::env(ECO_NETLIST_TCL)
 moved_start_cells "netlist"
 
@@ -93,48 +115,15 @@ foreach net [$block getNets] {
 utl::info FLW 953 "[llength $new_cells] cells added, [llength $removed_cells] removed, [dict size $new_nets] nets added"
 
 # PLACEMENT OF THE NEW CELLS
-# A new cell starts at the mean of the placed cells on its nets, found over a few passes so that
-# a chain of new cells follows its ends, and the legalizer then moves it to a free site nearby.
-# Putting each new cell on the nearest site that a removed cell had left cost 20 to 30 ps on the
-# score paths, against legalizing it from its mean.
-set placed [dict create]
-for {set pass 0} {$pass < 6} {incr pass} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
-          continue
-        }
-        if {![dict exists $start_cells [$neighbour getName]] && ![dict exists $placed [$neighbour getName]]} {
-          continue
-        }
-        lassign [$neighbour getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-    if {$count > 0} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-      $inst setPlacementStatus PLACED
-      dict set placed [$inst getName] 1
-    }
-  }
-}
-foreach inst $new_cells {
-  if {![dict exists $placed [$inst getName]]} {
-    utl::error FLW 954 "[$inst getName] has no placed neighbour"
-  }
-}
-
+# Global placement spreads the new cells over the free sites among the locked start cells, from
+# where the netlist step put them, and the legalizer then gives them sites. Legalized straight
+# from the netlist step's places, 1,416 of the 2,518 new cells moved over 12 rows and more, and
+# the route was left with 12,200 violations; after global placement at a target density of 0.8
+# it closed with none.
+lock_start_cells
+global_placement -incremental -density 0.8
+unlock_start_cells
+moved_start_cells "global placement of the new cells"
 lock_start_cells
 detailed_placement
 unlock_start_cells
@@ -144,8 +133,11 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1
 
 # TIMING OF THE NEW CELLS
-# Repair may size and buffer the copied cones only: every start cell and net is dont_touch, and the
-# clock tree with it.
+# Repair may change the copied cones only: every start cell and net is dont_touch, and the clock
+# tree with it. Setup is repaired without its buffering step (-skip_buffering), since every cell
+# that repair adds counts into the ECO's growth: with that step, repair spent 240 to 280 buffers on
+# the last 20 ps of either round, where sizing and the splits below closed them. Its other moves
+# still add a few buffers (65 in the first round of the ECO of record).
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco_route.spef
 read_spef $::env(RESULTS_DIR)/6_eco_route.spef
@@ -188,7 +180,8 @@ report_worst_slack -min
 global_route -start_incremental
 lock_start_cells
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+set sizing_only {-skip_buffering -skip_gate_cloning}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$sizing_only
 
 # START CELLS ON MISSING PATHS
 # A start cell that the new cones reuse on a path that still misses is replaced by a copy in its
@@ -239,7 +232,10 @@ for {set round 1} {$round <= 8 && [sta::time_sta_ui [sta::worst_slack_cmd max]] 
     }
   }
   utl::info FLW 963 "round $round: $copied start cells on missing paths replaced by copies in place"
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  if {$copied == 0} {
+    break
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$sizing_only
 }
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
@@ -257,7 +253,45 @@ read_spef $::env(RESULTS_DIR)/6_eco_repair.spef
 report_worst_slack -max
 global_route -start_incremental
 lock_start_cells
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# LOADS OF START REGISTERS
+# A start register whose output the new cones load 40 times and more cannot be sized, since
+# sequential start cells are never copied. Its loads with over 80 ps of setup slack go behind one
+# buffer, so that the register drives the late loads alone. In a trial on the routed wires of the
+# first round, the shift register of stage 8 drove 65 loads at 142 ps of slew, its path missed by
+# 6.8 ps, and sizing alone ended at -1.5 ps; with two such splits it reached +5.6 ps.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 40 || ![[[$driver getInst] getMaster] isSequential]} {
+    continue
+  }
+  set early {}
+  foreach iterm $loads {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slack_max] > 80} {
+      lappend early $pin
+    }
+  }
+  if {[llength $early] > 0} {
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $early -buffer_name eco_split -net_name eco_split
+    utl::info FLW 967 "[$net getName] of [[$driver getInst] getName]: [llength $early] of [llength $loads] loads behind a buffer"
+    incr split
+  }
+}
+utl::info FLW 968 "$split register outputs split"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$sizing_only
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 unlock_start_cells
