@@ -4,8 +4,8 @@ Release 1.1: the lane's functional ECO
 Release 1.1 rounds every score to the nearest step, ties to even, where 1.0 truncates. Only
 ``dsel_lane_score`` changes, 24 instances a lane, so only the lane's netlist changes. We made the
 change as an ECO on the rebuilt 1.0 routed lane (``make eco-lane``, flow variant ``eco``), so that
-1.0's closure is kept and the 1.0 tops still build on the lane's base results. Runs E1 to E6 are
-rows of ``runs.rst``; E6 is the ECO of record.
+1.0's closure is kept and the 1.0 tops still build on the lane's base results. Runs E1 to E7 are
+rows of ``runs.rst``; E7 is the ECO of record.
 
 Cones
 -----
@@ -25,6 +25,9 @@ growth that synthesis shows                          +154
 1.0 routed lane (with its repair cells)              2,500
 of those, left without a load by the new cones       2,471
 ===================================================  ======
+
+``flow/eco_cones.py`` also lists the 2,471 gates left without a load (``build/eco/lane/dead.txt``),
+which the ECO of record removes before its netlist step.
 
 The whole patched lane came out of synthesis 308 cells smaller than the released one, because
 synthesis restructured logic far from the scorers too. Only the cones are taken from it, so the
@@ -75,6 +78,27 @@ it: the new cells are legalized from their nets' mean rather than put on the dea
 session as removed start cells, which sign-off's frozen table named as excepted cells that never
 changed).
 
+E6 met timing but missed the goal on net growth by far (1,497 cells against 308): the netlist step
+alone grew the lane by 508 cells, and repair added 989 buffers. Both came from the old cones that
+the step kept: wherever it proved a net of an old gate equal to one of the new cones', it kept the
+old gate, so the new cones ran through 2,201 gates placed and sized for 1.0's paths, and the 807
+new cells were squeezed in between them.
+
+E7 removes the 2,471 dead gates of the old cones before the netlist step, so that the step copies
+the new cones whole (2,518 cells; it still proved 53 nets equal to start nets and kept their
+drivers). Legalized from the places that the step gave them, 1,416 new cells moved over 12 rows
+and more and the route ended with 12,200 violations, as in E1; global placement of the new cells
+alone (``global_placement -incremental``, target density 0.8, start cells locked) spread them over
+the free sites first, and the route then closed with no violation. The routed cones started at
+-1,529.7 ps, unsized. Repair then ran without its buffering step: in trials on the same database,
+buffering spent 240 to 280 buffers on the last 20 ps of either round, while sizing and threshold
+swaps took the cones to -16.6 ps (estimated wires) and -6.8 ps (routed wires) with a handful of
+cells. The last misses ran from the score-shift registers of stages 3 and 8, which the new cones
+load 51 and 65 times (142 ps of slew): a start register is never copied or sized, so each such
+output with 40 loads or more has its loads with over 80 ps of slack put behind one buffer (three
+registers), and sizing then closes setup. E7 ends at +13.9 ps setup and +13.8 ps hold in the
+flow's report, with no router violation, and grows the lane by 162 cells.
+
 Other tries that did not help: synthesis of the patched lane with 100 ps more uncertainty
 (-48 ps), removing the old cones' last three gates before the netlist step (-125 ps), and a
 scorer written with the lowest scaled bit taken from the difference directly and both steps
@@ -84,51 +108,58 @@ not adopted, since the plan's RTL had been verified).
 The ECO of record
 -----------------
 
-E6 is the layout that sign-off judged (``runs/dsel_lane_eco_signoff.txt``, a ``--record`` run of
-``signoff/dsel_lane_eco.toml`` on the working build of ``188bc72``). The ``frozen`` figures are
-sign-off's; the split of the added cells is the ECO's log (``build/eco/lane/eco.log``).
+E7 is the layout that sign-off judged (``runs/dsel_lane_eco_signoff.txt``, a ``--record`` run of
+``signoff/dsel_lane_eco.toml`` on the working build of ``555e0e6``): SIGNOFF PASS, 29 checks. The
+``frozen`` figures are sign-off's; the split of the added cells is the ECO's log
+(``build/eco/lane/eco.log``). E6's figures stand beside them.
 
-========================================  ==========================================
-figure                                    E6
-========================================  ==========================================
-cells added                               1,896: 807 by the netlist step, 100 copies
-                                          in place, 989 repair buffers
-cells removed                             399: 299 left without a load, 100 copied
-cells resized                             0 (start cells; new cells are sized freely)
-cells moved                               0
-nets rerouted                             3,248
-router violations                         0
-========================================  ==========================================
+========================================  ============================  ==========================
+figure                                    E7                            E6
+========================================  ============================  ==========================
+cells added                               2,647: 2,518 by the netlist   1,896: 807 by the netlist
+                                          step, 14 copies in place,     step, 100 copies in place,
+                                          115 repair cells (39 for      989 repair buffers
+                                          slew, 65 by setup repair,
+                                          3 splits, 8 for hold)
+cells removed                             2,485: 2,471 left without a   399: 299 left without a
+                                          load, 14 copied               load, 100 copied
+net growth (added less removed)           162 (goal: at most 308)       1,497
+cells resized                             0 (start cells; new cells     0
+                                          are sized freely)
+cells moved                               0                             0
+nets rerouted                             5,705                         3,248
+router violations                         0                             0
+========================================  ============================  ==========================
 
-Sign-off passed 28 checks, frozen among them (ports, pins, pin order, outline, clock tree and
-placement against the 1.0 lane, with the 399 removed cells excepted), equiv against the patched
-synthesis and rtl against the patched RTL. The goal on the net growth failed, and stands in
-``signoff/pending``: 1,896 added less 399 removed is 1,497 cells, against 308, twice the growth
-that synthesis shows over the cones. The netlist step alone grows the lane by 508 cells, since it
-keeps 2,201 gates of the old cones that the new ones share, and closing setup on the new cones
-took 989 buffers (875 with no setup margin in the ECO, which then ends at +0.1 ps in the flow's
-report). No ECO we tried met both. The other goals passed: no start cell moved, 1,896 cells added
-against the budget of 3,559 (the copied cones and 1,000 repair buffers), die area unchanged.
+Frozen passed on ports, pins, pin order, outline, clock tree and placement against the 1.0 lane,
+with the 2,485 removed cells excepted (``signoff/dsel_lane_eco_frozen.toml``, which
+``flow/eco_frozen.py`` writes from the ECO's list and ``make eco-lane`` checks). Equiv passed
+against the patched synthesis, and rtl against the patched RTL. Every goal passed: no start cell
+moved; net growth 162 against 308, twice the growth that synthesis shows over the cones; 2,647
+cells added against 3,559 (the copied cones and a budget of 1,000 repair cells); die area
+unchanged. The ECO removes and adds more cells than E6 and reroutes more nets, but the new cones
+are synthesis's own, placed together, and the lane ends 43.2 um2 of cells larger where E6 was
+138.7 um2 larger.
 
-======================================  ==============  ==============
-lane, sign-off                          1.0 (L21)       1.1 (E6)
-======================================  ==============  ==============
-setup, func, SS / TT / FF (ps)          +28.4 / +135.4  +18.0 / +135.3
-                                        / +161.0        / +161.2
-hold, func, SS / TT / FF (ps)           +37.0 / +23.4   +37.0 / +23.4
-                                        / +12.7         / +12.7
-power, typical, workload (mW)           107.86          108.08
-wire length (um)                        212,804         224,241
-cell area (um2)                         4,657.7         4,796.4
-placed cells, utilization               --              34,564, 68.4%
-views' mean latency, SS / TT / FF (ps)  253.3 / 183.0   253.7 / 183.2
-                                        / 143.0         / 143.2
-IR drop                                 0.73%           0.73%
-port skew (ps)                          14.4            14.5
-coverage, lines and branches            100%, 100%      100%, 100%
-mutants, all and control                27, 18 of 30    27, 18 of 30
-                                        and 20          and 20
-======================================  ==============  ==============
+======================================  ==============  ==============  ==============
+lane, sign-off                          1.0 (L21)       1.1 (E7)        E6
+======================================  ==============  ==============  ==============
+setup, func, SS / TT / FF (ps)          +28.4 / +135.4  +14.9 / +135.9  +18.0 / +135.3
+                                        / +161.0        / +161.0        / +161.2
+hold, func, SS / TT / FF (ps)           +37.0 / +23.4   +37.0 / +23.4   +37.0 / +23.4
+                                        / +12.7         / +12.7         / +12.7
+power, typical, workload (mW)           107.86          107.98          108.08
+wire length (um)                        212,804         216,472         224,241
+cell area (um2)                         4,657.7         4,700.9         4,796.4
+placed cells, utilization               --              33,229, 67.5%   34,564, 68.4%
+views' mean latency, SS / TT / FF (ps)  253.3 / 183.0   253.5 / 183.1   253.7 / 183.2
+                                        / 143.0         / 143.1         / 143.2
+IR drop                                 0.73%           0.73%           0.73%
+port skew (ps)                          14.4            14.5            14.5
+coverage, lines and branches            100%, 100%      100%, 100%      100%, 100%
+mutants, all and control                27, 18 of 30    27, 18 of 30    27, 18 of 30
+                                        and 20          and 20          and 20
+======================================  ==============  ==============  ==============
 
 The 1.0 figures are those of the release run of ``c996aea`` (``runs/signoff.csv`` as released),
 but for the slack at each corner, which is that of ``signoff run signoff/dsel_lane.toml --only
@@ -143,12 +174,13 @@ Masks
 ``make eco-layers`` compares the two GDS files layer by layer (``scripts/gds_layers_diff.py``,
 ``runs/eco_lane_layers.txt``, 61 to 88 s in 40 um tiles on 4 threads). The script found no change
 comparing either file with itself, and flagged M3 alone on a copy of the 1.0 file with one square
-micron added there, and M7 as a layer only in the second file on a copy with a square added on M7. 24 of the lane's 40 layers differ: gate cut, active, local
-interconnect, V0, M1 to M6 with V1 to V5, and the threshold implants (SLVT, LVT) and SDT, where
-cells were added, removed or swapped; the pin layers differ in their labels. Well, fin, the
-N and P selects and the boundary are unchanged. The ECO therefore needs new masks for most of the
-lane's layers, as any change of cells does.
+micron added there, and M7 as a layer only in the second file on a copy with a square added on
+M7. For E7, 24 of the lane's 40 layers differ, the same 24 as for E6, with 1,310.3 um2 of XOR in
+all (E6: 862.6 um2): gate cut, active, local interconnect, V0, M1 to M6 with V1 to V5, and the
+threshold implants (SLVT, LVT) and SDT, where cells were added, removed or swapped; the pin layers
+differ in their labels. Well, fin, the N and P selects and the boundary are unchanged. The ECO
+therefore needs new masks for most of the lane's layers, as any change of cells does.
 
-``runs/dsel_lane_eco.png`` (``make eco-picture``) draws the ECO's layout with its 1,896 new cells
-marked (magenta), with the 930 fill cells that changed (green). The new cells gather in a few
-areas between the register files and along the lane's south edge.
+``runs/dsel_lane_eco.png`` (``make eco-picture``) draws the ECO's layout with its 2,647 new cells
+marked (magenta), with the 2,176 fill cells that changed (dark green). The new cells lie where the
+old cones' gates stood: between the register files and along the lane's south edge.

@@ -15,19 +15,19 @@ dsel_lane,timed_endpoints,23454
 dsel_lane,wire_length_um,212804
 dsel_lane_eco,bench_gpixel_per_s,43.202
 dsel_lane_eco,bench_latency_cycles,144
-dsel_lane_eco,cell_area_um2,4796.41
+dsel_lane_eco,cell_area_um2,4700.94
 dsel_lane_eco,core_area_um2,10475.6
 dsel_lane_eco,die_area_um2,10475.6
-dsel_lane_eco,eco_net_growth,1497
+dsel_lane_eco,eco_net_growth,162
 dsel_lane_eco,excepted_endpoints,0
 dsel_lane_eco,exceptions,2
-dsel_lane_eco,hold_slack_ns,0.012702
+dsel_lane_eco,hold_slack_ns,0.012688
 dsel_lane_eco,period_ns,0.7407
-dsel_lane_eco,power_mw,108.075
-dsel_lane_eco,setup_slack_ns,0.018044
+dsel_lane_eco,power_mw,107.982
+dsel_lane_eco,setup_slack_ns,0.014857
 dsel_lane_eco,synth_cells,24507
 dsel_lane_eco,timed_endpoints,23454
-dsel_lane_eco,wire_length_um,224241
+dsel_lane_eco,wire_length_um,216472
 dsel_xbar,bench_gpixel_per_s,43.202
 dsel_xbar,bench_latency_cycles,144
 dsel_xbar,cell_area_um2,4907.77
@@ -86,6 +86,20 @@ tarifa_dsel_b,setup_slack_ns,0.010368
 tarifa_dsel_b,synth_cells,6517
 tarifa_dsel_b,timed_endpoints,15966
 tarifa_dsel_b,wire_length_um,266739
+tarifa_dsel_b_eco,bench_gpixel_per_s,43.202
+tarifa_dsel_b_eco,bench_latency_cycles,144
+tarifa_dsel_b_eco,cell_area_um2,2265.54
+tarifa_dsel_b_eco,core_area_um2,84333.8
+tarifa_dsel_b_eco,die_area_um2,84421.4
+tarifa_dsel_b_eco,excepted_endpoints,350
+tarifa_dsel_b_eco,exceptions,9
+tarifa_dsel_b_eco,hold_slack_ns,0.016079
+tarifa_dsel_b_eco,max_delays_ns,29.4814
+tarifa_dsel_b_eco,period_ns,0.7407
+tarifa_dsel_b_eco,power_mw,564.196
+tarifa_dsel_b_eco,setup_slack_ns,0.010368
+tarifa_dsel_b_eco,synth_cells,6517
+tarifa_dsel_b_eco,wire_length_um,266739
 tarifa_dsel_eco,bench_gpixel_per_s,43.202
 tarifa_dsel_eco,bench_latency_cycles,144
 tarifa_dsel_eco,cell_area_um2,2239.71
@@ -96,7 +110,7 @@ tarifa_dsel_eco,exceptions,9
 tarifa_dsel_eco,hold_slack_ns,0.018114
 tarifa_dsel_eco,max_delays_ns,29.4814
 tarifa_dsel_eco,period_ns,0.7407
-tarifa_dsel_eco,power_mw,564.431
+tarifa_dsel_eco,power_mw,564.044
 tarifa_dsel_eco,setup_slack_ns,0.005864
 tarifa_dsel_eco,synth_cells,6517
 tarifa_dsel_eco,timed_endpoints,15966
