@@ -276,7 +276,7 @@ layouts, had the same kind of reading. Its findings are fixed in the plan.
        freeze ``logic``, not ``netlist``; the lane's mean latency is compared
        with 1.0's.
      - Flat timing of both revisions in release 1.1; the lane's latency
-       against 1.0's in the ECO record (slow corner 253.3 to 253.7 ps).
+       against 1.0's in the ECO record (slow corner 253.3 to 253.5 ps).
    * - R22
      - serious
      - Gate names differ between two syntheses, so every gate of a copied cone

@@ -370,18 +370,18 @@ item                            release 1.1 against release 1.0
 ==============================  ==========================================================
 ports, registers, ``ID``        unchanged; the host cannot tell the releases apart
 latency, throughput             unchanged (144 cycles, 43.202 Gpixel/s)
-lane netlist and GDS            changed: 1,896 cells added, 399 removed, none moved
+lane netlist and GDS            changed: 2,647 cells added, 2,485 removed, none moved
 lane abstract                   unchanged, byte for byte
-lane Liberty and latency        changed; mean clock arrival 0.2 to 0.4 ps later
+lane Liberty and latency        changed; mean clock arrival 0.1 to 0.2 ps later
 crossbar layouts and views      unchanged (abstract, netlist, Liberty, SPEF by checksum)
 top layouts                     unchanged; GDS merged again with the lanes' new layout
 top Liberty                     changed through the lanes' arcs; abstract unchanged
-power, one copy                 564.4 mW against 563.5 mW (typical); lanes 108.08 mW each
-                                against 107.86 mW
+power, one copy                 564.0 mW against 563.5 mW (typical, revision A); lanes
+                                107.98 mW each against 107.86 mW
 ==============================  ==========================================================
 
 The layers whose shapes change in the lane's GDS are listed in ``runs/eco_lane_layers.txt``: 24
-of its 40 layers, namely every metal and via layer up to M6, the front-end layers that cells
+of its 40 layers (1,310 um2 of XOR), namely every metal and via layer up to M6, the front-end layers that cells
 occupy (active, gate cut, local interconnect, V0) and the threshold implants. Well, fin and the
 selects do not change. Since the lane is placed in the top, the top's masks change on the same
 layers. The hand-off of release 1.1 (``make handoff``) gathers the same files as 1.0's;

@@ -116,10 +116,12 @@ E3     2026-12-26  lane ECO  GDS              -356.6      -38,726     +13.8     
 E4     2026-12-26  lane ECO  GDS              -102.9      -2,388      +13.8      --                              0          --              eco_lane_1_1
 E5     2026-12-26  lane ECO  GDS              +9.4        0           +13.8      --                              0          --              eco_lane_1_1
 E6     2026-12-26  lane ECO  GDS, sign-off    +9.0        0           +13.8      --                              0          --              eco_lane_1_1
+E7     2026-12-26  lane ECO  GDS, sign-off    +13.9       0           +13.8      105 tracks (incremental)        0          --              eco_lane_1_1
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
-E1 to E6 are release 1.1's ECO of the routed lane L21 (its rebuilt 1.0 layout), on the RTL that
-``eco/`` patches; E1 did not close its route, so it has no timing. T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so
+E1 to E7 are release 1.1's ECO of the routed lane L21 (its rebuilt 1.0 layout), on the RTL that
+``eco/`` patches; E1 did not close its route, so it has no timing. E7 is the ECO of record; E6 was
+signed off too and missed the goal on net growth. T6 is the detailed route of T3's global route; its extraction stopped on the router's shorts, so
 its timing figures are sign-off's and its area is that of T3. WNS of the top at global route is
 that of the functional paths. The flow's own worst path there
 runs from ``scan_en`` into the ``host_clk`` clock gates (-287 to -341 ps), which the sign-off modes
