@@ -99,6 +99,7 @@ tarifa_dsel_b_eco,period_ns,0.7407
 tarifa_dsel_b_eco,power_mw,564.196
 tarifa_dsel_b_eco,setup_slack_ns,0.010368
 tarifa_dsel_b_eco,synth_cells,6517
+tarifa_dsel_b_eco,timed_endpoints,15966
 tarifa_dsel_b_eco,wire_length_um,266739
 tarifa_dsel_eco,bench_gpixel_per_s,43.202
 tarifa_dsel_eco,bench_latency_cycles,144
