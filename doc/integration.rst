@@ -402,12 +402,14 @@ Estimated and unchecked
   extraction.
 * The pin comparison leaves out blockages, antenna data and whether the abstracts match the GDS.
 * Flat timing across the levels meets every corner and mode in both revisions, but with little
-  room at the slow corner in the func mode (setup +1.8 ps in revision A and +3.7 ps in revision B). It counts the chip's input budgets from the
+  room at the slow corner in the func mode (setup +1.8 ps in revision A and +3.7 ps in revision B
+  in release 1.0; +1.5 ps and +1.8 ps in release 1.1). It counts the chip's input budgets from the
   register nearest the mean arrival of all registers, and the top's tree balances each
   partition's mean to the top's own at the slow corner only; the fast corner was not balanced
   on its own.
-* The sign-off figures quoted here come from the layouts of commit ``c996aea``, released as 1.0;
-  the outline table's figures are the flow's settings.
+* The sign-off figures quoted here come from the layouts of commit ``c996aea``, released as 1.0,
+  and, in the section on release 1.1, from the release run of ``1136495``; the outline table's
+  figures are the flow's settings.
 * Not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop,
   clock slew (no limit is set) and antennas (ASAP7 has no antenna rules).
 * A mirrored or rotated placement of the block is not checked.

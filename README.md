@@ -14,18 +14,39 @@ netlists and the same lane layout.
 
 ![Routed top level, revision A](runs/tarifa_dsel_routed.png)
 
-**Status: release 1.0 is signed off; release 1.1 is not.** Release 1.1 rounds every score to
-the nearest step, ties to even, where 1.0 truncates ("tarifa-dsel specification", section
-Detectors). It is made as a functional ECO on the released layouts: `rtl/`, `model/` and `tb/` stay
-as released, `make eco-sources` applies the patches in `eco/` to a copy, `make eco-lane` changes
-the rebuilt 1.0 routed lane to the patched netlist (flow variant `eco`), and `make eco-top` times
-each revision's 1.0 top again with the lane's new views. In the working build of `aa0c668` the
-lane's ECO passed 28 of sign-off's checks, frozen placement and clock tree among them, and met
-timing (setup +18.0 ps, hold +12.7 ps), but misses its goal on net cell growth (1,497 cells
-against 308, listed in `signoff/pending`), so its run is not PASS and the tops' `levels` check
-cannot pass on it. The crossbars are unchanged and pass as in 1.0. No `make signoff` of release
-1.1 has run from a clean checkout yet, and no `v1.1` tag exists. The ECO is recorded in
-`runs/eco_lane_1_1.rst` (runs E1 to E6).
+**Status: releases 1.0 and 1.1 are signed off.** Release 1.1 rounds every score to the nearest
+step, ties to even, where 1.0 truncates ("tarifa-dsel specification", section Detectors). It is
+made as a functional ECO on the released layouts: `rtl/`, `model/` and `tb/` stay as released,
+`make eco-sources` applies the patches in `eco/` to a copy, `make eco-lane` changes the rebuilt
+1.0 routed lane to the patched netlist (flow variant `eco`), and `make eco-top` times each
+revision's 1.0 top again with the lane's new views, which needed no repair at either top. The ECO
+of record, E7 (`runs/eco_lane_1_1.rst`), removes the old cones' 2,471 dead gates, copies the
+patched cones whole (2,518 cells), places them among the locked start cells, routes only the
+changed nets and repairs setup by sizing: 2,647 cells added, 2,485 removed, none moved or resized
+among the start cells, a net growth of 162 cells against the goal of 308.
+
+Release 1.1: `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of commit `1136495`
+with an empty build folder built both revisions' 1.0 layouts, the lane's ECO and both 1.1 tops,
+and ran for 3 h 20 min (12,022 s; make exited with 2, for the two failures below). With the release bars applied it gave SIGNOFF PASS for
+`dsel_lane_eco`, `dsel_xbar` and `tarifa_dsel_eco` (revision A) and for `dsel_xbar_b` (revision
+B), and SIGNOFF FAIL for `tarifa_dsel_b_eco` on its `record` check alone: one of its figures,
+`timed_endpoints`, had no row in `runs/signoff.csv`, since the run that recorded that top had left
+out the check that gives it; its other 29 checks passed, `levels`, `frozen`, `drc` and `lvs` among
+them. Commit `5cc71e1` adds that row (from `signoff run --only constrained --record`) and changes
+nothing else that a build or a check reads; `signoff run signoff/tarifa_dsel_b_eco.toml --release`
+at `5cc71e1`, on the same build, then gave SIGNOFF PASS (30 checks, `record` among them; 6,230 s). In both, `lock` was not applicable, since
+that checkout had no copy of the specification's lock folder beside it (`signoff lock` in the
+working copy, whose locked files are those of `1136495`, passes: none of the 3 locked files
+missing or changed). The project's scripts in that
+run passed on both revisions: scan shift of all 44 chains, the four-state reset check, flat timing
+at both corners in both modes, SLVT share and cells, utilization and channels, summed IR drop of
+revision A, the pin comparison of B against A (which also failed, as it must, on its input with
+one pin moved a track), the lane's abstract equal to 1.0's, and both tops' DEFs equal to 1.0's.
+Summed IR drop of revision B failed there for want of its input: the sign-off run of
+`tarifa_dsel_b_eco` at `5cc71e1`, started in the same build while the scripts still ran, had
+emptied that top's report folder. Run again on the same build once that sign-off had ended, it
+passed (VDD 1.63%, VSS 2.37%). The excerpts are in `runs/signoff_release_1_1.txt`. Tag `v1.1` names `5cc71e1`, whose sources, flow and
+configurations are those of `1136495`.
 
 Release 1.0: `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of
 commit `c996aea` with an empty build folder built both revisions (runs L21, X16, T42, X17 and
@@ -38,58 +59,57 @@ channel at most 9.93 um. The RTL is frozen at commit `3907fdb`; tag `v1.0` names
 the 1.0 configurations (`signoff/dsel_lane.toml`, `tarifa_dsel.toml`, `tarifa_dsel_b.toml`) still
 sign it off from the same build.
 
-## Targets and results, release 1.0
+## Targets and results, release 1.1
 
-Figures come from the sign-off runs and the project's scripts of the `make signoff --release` of
-`c996aea` (L21, X16, T42, X17, T41). The lane and crossbar layouts are unchanged since the
-sign-off of record of `3fdc6dc`, with the same figures. The 179,342 placed cells stand against the
-requirements' figure of about 280,000 because the plan's size was corrected at the first
-synthesis: with `PIXELS` at 8, the top of its range, the lanes' arithmetic maps onto about 60%
-fewer cells than the plan assumed (`runs/synthesis_a.rst`, section PIXELS), and no logic is added
-to reach the planned size.
+Figures come from the sign-off runs and the project's scripts of the release run of `1136495`
+(`make signoff --release`, clean checkout: lane ECO E7, crossbars X16 and X17, tops T42 and T41
+with the ECO'd lane). The last column gives release 1.0's figure where it changed (the release run
+of `c996aea`). The 179,990 placed cells of revision A (179,342 in release 1.0) stand against the requirements' figure of about 280,000 because the plan's size was corrected at the first synthesis, not because a unit is missing. With `PIXELS`
+at 8, the top of its range, the lanes' arithmetic maps onto about 60% fewer cells than the plan
+assumed (`runs/synthesis_a.rst`, section PIXELS), and no logic is added to reach the planned size.
 
-| target | requirement | revision A | revision B | check |
-|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +28.4 ps, crossbar +25.4 ps, top +5.9 ps | crossbar +23.1 ps, top +10.4 ps | sign-off `slack` |
-| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +18.1 ps | crossbar +13.5 ps, top +16.1 ps | sign-off `slack` |
-| flat timing | no negative slack across the levels | SS func setup +1.8 ps, hold +32.1 ps; SS shift +5760.8 / +32.7 ps; FF func +156.6 / +12.7 ps; FF shift +5875.8 / +15.3 ps | SS func setup +3.7 ps, hold +29.6 ps; SS shift +5737.8 / +35.8 ps; FF func +154.9 / +12.7 ps; FF shift +5868.9 / +13.5 ps | `make flat-timing` |
-| throughput | 43.2 Gpixel/s | 43.202 Gpixel/s | same netlists | testbench `+test=workload` |
-| latency | at most 150 cycles | 144 cycles for every region and pitch | same netlists | testbench `+test=workload` |
-| SLVT share | at most 35% of cells | 13.0% of 179,342 placed cells | 12.5% of 179,428 | `make levels-summary` |
-| cells, macros | about 280,000 placed, 61 macros | 179,342 placed cells, 61 macros | 179,428 placed cells, 61 macros | `make levels-summary` |
-| utilization | lanes 63%, crossbar 52% (B 57%) | lanes 62.0%, crossbar 51.8% placed; 67.1% and 55.5% routed | crossbar 55.8% placed, 60.1% routed | floorplan check, sign-off `placement` |
-| die area (goals) | lane at most 10,800 um2, crossbar at most 16,100 um2 | 10,476 and 15,126 um2 | crossbar 14,015 um2 (goal 13,270 to 14,235) | sign-off `goals` |
-| outline | L, notch a third of the width and 40% of the height | 479.808 x 180 um, L of 74,847 um2 | 469.008 x 180 um, L of 73,680 um2, strip 10.8 um | floorplan check |
-| channels | at most 12 um | widest 9.93 um | widest 9.93 um | `make levels-summary` |
-| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%, top VDD 0.92% and VSS 1.63%; summed VDD 1.63%, VSS 2.37% | crossbar 0.65%, top VDD 0.92% and VSS 1.63%; summed VDD 1.63%, VSS 2.37% | sign-off `ir`, `make ir-sum` |
-| router DRC, DRC, LVS | none | 0 at every level; `drc` and `lvs` pass | 0; `drc` and `lvs` pass | sign-off `routing`, `drc`, `lvs` |
-| port skew | 5% of the period (37.0 ps) | lane 14.4 ps, crossbar 12.6 ps, top 33.0 ps | crossbar 22.8 ps, top 27.7 ps | sign-off `clocks` |
-| power (typical, workload) | -- | one copy 563.5 mW (lanes 107.9 mW each, crossbar 116.2 mW) | one copy 563.7 mW (crossbar 116.0 mW) | sign-off `power` |
-| scan | every chain shifts | all 44 chains: 32 through the lanes, 8 through the crossbar, 4 of the top | all 44 chains | `make scan-shift` |
-| pin comparison | off-edge pins equal, result pins moved by the strip | -- | 1,221 pins compared, 960 equal, 259 moved 10.8 um west in order, supply straps west of the edge equal: passed (`runs/pin_compare_b.txt`) | `scripts/compare_pins.py` |
-| coverage | 90% of lines and branches | 100% at the partitions; 99.6% and 99.3% at the top | same netlists | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, crossbar 27 and 20, top 28 and 20 | same netlists | sign-off `mutants` |
+| target | requirement | revision A | revision B | release 1.0 | check |
+|---|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +14.9 ps, crossbar +25.4 ps, top +5.9 ps | crossbar +23.1 ps, top +10.4 ps | lane +28.4 ps; others the same | sign-off `slack` |
+| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +18.1 ps | crossbar +13.5 ps, top +16.1 ps | the same | sign-off `slack` |
+| flat timing | no negative slack across the levels | SS func setup +1.5 ps, hold +32.0 ps; SS shift +5760.8 / +34.3 ps; FF func +155.0 / +12.7 ps; FF shift +5875.8 / +15.3 ps | SS func setup +1.8 ps, hold +29.6 ps; SS shift +5737.8 / +35.8 ps; FF func +154.5 / +12.7 ps; FF shift +5868.9 / +13.5 ps | A: SS func +1.8 / +32.1 ps; B: +3.7 / +29.6 ps | `make flat-timing` |
+| throughput | 43.2 Gpixel/s | 43.202 Gpixel/s | same netlists | the same | testbench `+test=workload` |
+| latency | at most 150 cycles | 144 cycles for every region and pitch | same netlists | the same | testbench `+test=workload` |
+| SLVT share | at most 35% of cells | 16.4% of 179,990 placed cells (lane 20.6%) | 15.9% of 180,076 placed cells | A 13.0% of 179,342; B 12.5% of 179,428 | `make levels-summary` |
+| cells, macros | about 280,000 placed, 61 macros | 179,990 placed cells, 61 macros | 180,076 placed cells, 61 macros | A 179,342; B 179,428 | `make levels-summary` |
+| utilization | lanes 63%, crossbar 52% (B 57%) | lanes 62.0%, crossbar 51.8% placed; lane 67.5% and crossbar 55.5% routed | crossbar 55.8% placed, 60.1% routed | lane 67.1% routed | floorplan check, sign-off `placement` |
+| die area (goals) | lane at most 10,800 um2, crossbar at most 16,100 um2 | 10,476 and 15,126 um2; the lane's ECO keeps its die area (goal) | crossbar 14,015 um2 (goal 13,270 to 14,235) | the same | sign-off `goals` |
+| outline | L, notch a third of the width and 40% of the height | 479.808 x 180 um, L of 74,847 um2 | 469.008 x 180 um, L of 73,680 um2, strip 10.8 um | the same | floorplan check |
+| channels | at most 12 um | widest 9.93 um | widest 9.93 um | the same | `make levels-summary` |
+| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%, top VDD 0.92% and VSS 1.64%; summed VDD 1.63%, VSS 2.37% | crossbar 0.65%, top VDD 0.92% and VSS 1.64%; summed VDD 1.63%, VSS 2.37% | top VSS 1.63%; summed VDD 1.63%, VSS 2.37% | sign-off `ir`, `make ir-sum` |
+| router DRC, DRC, LVS | none | 0 at every level; `drc` and `lvs` pass | 0; `drc` and `lvs` pass | the same | sign-off `routing`, `drc`, `lvs` |
+| port skew | 5% of the period (37.0 ps) | lane 14.5 ps, crossbar 12.6 ps, top 33.0 ps | crossbar 22.8 ps, top 27.7 ps | lane 14.4 ps | sign-off `clocks` |
+| power (typical, workload) | -- | one copy 564.04 mW (lanes 107.98 mW each, crossbar 116.18 mW) | one copy 564.20 mW (crossbar 115.97 mW) | A 563.5 mW, lanes 107.86 mW; B 563.7 mW | sign-off `power` |
+| scan | every chain shifts | all 44 chains: 32 through the lanes, 8 through the crossbar, 4 of the top | all 44 chains | all 44 chains | `make scan-shift` |
+| pin comparison | off-edge pins equal, result pins moved by the strip; lane pins equal to 1.0's | lane abstract equal to 1.0's (`make lane-pin-compare`) | 1,221 pins compared, 960 equal, 259 moved 10.8 um west in order, supply straps west of the edge equal: passed | -- | `scripts/compare_pins.py` |
+| coverage | 90% of lines and branches | 100% at the partitions, the patched lane too; 99.6% and 99.3% at the top | same netlists | the same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, crossbar 27 and 20, top 30 and 20 | same netlists | top 28 and 20 | sign-off `mutants` |
 
-## Release 1.1 in the working build
+## Release 1.1 by level
 
-Sign-off runs (`--record`) and the project's scripts on the working build of `188bc72` to
-`0a9ba0e`, whose layouts are the ECO of record E6 and the 1.0 tops (their DEFs equal 1.0's). The
-lane's ECO and the crossbar were signed off whole; the tops too, and then again with `--only
-frozen,goals,levels` after their frozen tables changed (`runs/tarifa_dsel_eco_signoff.txt`).
+Sign-off runs of the release run of `1136495` (`make signoff SIGNOFF_RUN_ARGS=--release`, clean
+checkout, empty build folder); excerpts in `runs/signoff_release_1_1.txt`. Setup and hold at the
+slow, typical and fast corners in the func mode; the 1.0 figures are those of the release run of
+`c996aea`.
 
-| level | verdict | setup SS / hold | IR drop | port skew | power | what changed from 1.0 |
-|---|---|---|---|---|---|---|
-| `dsel_lane_eco` | FAIL: goals (net growth 1,497 against 308, listed after the run); 28 checks pass, frozen, equiv and rtl among them | +18.0 / +12.7 ps | 0.73% | 14.5 ps | 108.08 mW | 1,896 cells added, 399 removed, none moved; setup from +28.4 ps; coverage 100%, mutants 27 and 18 of 30 and 20 (`runs/dsel_lane_eco_signoff.txt`) |
-| `dsel_xbar` | PASS (29) | +25.4 / +13.3 ps | 0.61% | 12.6 ps | 116.18 mW | nothing |
-| `tarifa_dsel_eco` | FAIL: levels (the lane's run), frozen and goals (first table); 27 checks pass; frozen passes with the netlist start | +5.9 / +18.1 ps | VDD 0.92%, VSS 1.64% | 33.0 ps | 564.43 mW | layout unchanged; power +0.9 mW from the lanes; mutants 30 of 30 |
-| `dsel_xbar_b` | PASS (30, frozen ports and pin order against revision A) | +23.1 / +13.5 ps | 0.65% | 22.8 ps | 115.97 mW | nothing |
-| `tarifa_dsel_b_eco` | not finished at this stop: 27 checks passed and none failed before drc (frozen with the netlist start, slack, ir, lvs, mutants among them); levels will fail as for revision A | +10.4 / +16.1 ps | VDD 0.92%, VSS 1.64% | -- | -- | layout unchanged |
+| level | verdict | setup SS / TT / FF | hold SS / TT / FF | IR drop | port skew | power | what changed from 1.0 |
+|---|---|---|---|---|---|---|---|
+| `dsel_lane_eco` | PASS (29) | +14.9 / +135.9 / +161.0 ps | +37.0 / +23.4 / +12.7 ps | 0.73% | 14.5 ps | 107.98 mW | ECO E7: 2,647 cells added, 2,485 removed, 0 moved or resized, 5,705 nets rerouted, net growth 162 (goal 308); setup SS from +28.4 ps, power from 107.86 mW, cell area 4,657.7 to 4,700.9 um2; coverage 100%, mutants 27 and 18 of 30 and 20 |
+| `dsel_xbar` | PASS (28) | +25.4 / +111.0 / +149.7 ps | +37.9 / +24.8 / +13.3 ps | 0.61% | 12.6 ps | 116.18 mW | nothing: the 1.0 layout, its views equal 1.0's by checksum |
+| `tarifa_dsel_eco` | PASS (30, levels among them) | +5.9 / +102.4 / +152.2 ps | +33.1 / +24.2 / +18.1 ps | VDD 0.92%, VSS 1.64% | 33.0 ps | 564.04 mW | layout unchanged (DEF equal to 1.0's), GDS merged with the new lane; power from 563.5 mW; coverage 99.6% and 99.3%, mutants 30 and 20 of 30 and 20 |
+| `dsel_xbar_b` | PASS (29, frozen ports and pin order against revision A) | +23.1 / +111.3 / +153.1 ps | +35.8 / +24.3 / +13.5 ps | 0.65% | 22.8 ps | 115.97 mW | nothing |
+| `tarifa_dsel_b_eco` | FAIL in the release run on `record` alone (a figure without its row); PASS (30) in its run again at `5cc71e1` | +10.4 / +109.3 / +158.8 ps | +29.6 / +25.8 / +16.1 ps | VDD 0.92%, VSS 1.64% | 27.7 ps | 564.20 mW | layout unchanged (DEF equal to 1.0's), GDS merged with the new lane; power from 563.7 mW; coverage 99.6% and 99.3%, mutants 30 and 20 of 30 and 20 |
 
-Scripts on release 1.1: scan shift of all 44 chains in both revisions; reset check on the patched
-sources; SLVT 15.7% of 185,330 placed cells (A) and 15.2% of 185,416 (B); channels at most 9.93 um;
-pin comparison of B against A unchanged (1,221 pins, 960 equal, 259 moved 10.8 um, passed); the
-lane's abstract equal to 1.0's; the tops' DEFs equal to 1.0's. Flat timing, revision A: SS func setup +0.2 ps and hold +31.0 ps, SS shift +5760.8 / +34.7 ps, FF func +155.2 / +12.7 ps, FF shift +5875.8 / +15.3 ps (1.0: +1.8 ps at SS func, as R21 foresaw). Revision B: SS func +3.4 / +29.6 ps, SS shift +5737.8 / +35.8 ps, FF func +154.7 / +12.7 ps, FF shift +5868.9 / +13.5 ps. Summed
-IR drop, revision A: VDD 1.63%, VSS 2.37%; revision B needs its top run, which had not ended.
+The lane's mean register clock latency (its views, the tops' flow reads them): slow 253.3 to
+253.5 ps, typical 183.0 to 183.1 ps, fast 143.0 to 143.1 ps. The tops' own flow, timed again with
+the lane's ECO views, read setup +8.8 ps and hold +19.2 ps (revision A) and +12.0 and +17.1 ps
+(revision B), so no top took an ECO, and `make top-layout-compare` finds both tops' DEFs equal to
+1.0's byte for byte.
 
 ## Use
 
@@ -124,14 +144,14 @@ IR drop), the four-state reset check on the patched sources and the pin comparis
 `SIGNOFF_RUN_ARGS=--release` applies the release bars. `SCRIPTS_RELEASE=1.0` runs the scripts on
 release 1.0 from the same build.
 
-CI routes every level of both revisions and the lane's ECO. On a clean clone of `aa0c668` with an
-empty HOME, `.ci/run` passed in 1,940 s (32 minutes), on a machine that ran a sign-off of the top
-at the same time. The lane's ECO rebuilt there exactly as in the working build (the same 399
-removed cells, +9.0 ps setup and +13.8 ps hold in the flow's report, 0 router violations), and its
-layout was proved equal to the patched RTL. Its router checks read: lane +23.8 ps, crossbar
-+23.1 ps, top +8.8 ps, revision B's crossbar +22.1 ps and top +12.0 ps (hold +13.4 to +19.2 ps),
-0 router violations. Release 1.0's CI, without the ECO, took 1,765 s alone on a clean clone of
-`3d5e980`.
+CI routes every level of both revisions and the lane's ECO. On a clean clone of `555e0e6` (the
+ECO of record, E7) with an empty HOME, `.ci/run` passed in 1,768 s (29.5 minutes), on a machine
+that ran a sign-off of the lane at the same time. The lane's ECO rebuilt there exactly as in the
+working build (2,518 cells from the netlist step, 2,471 gates of the old cones removed, +13.9 ps
+setup and +13.8 ps hold in the flow's report, 0 router violations), and its layout was proved
+equal to the patched RTL. Its router checks read: lane +23.8 ps, crossbar +23.1 ps, top +8.8 ps,
+revision B's crossbar +22.1 ps and top +12.0 ps (hold +13.4 to +19.2 ps), 0 router violations.
+Release 1.0's CI, without the ECO, took 1,765 s alone on a clean clone of `3d5e980`.
 
 Tools needed: the sign-off command `signoff`, the ORFS flow in `$FLOW_HOME` with the ASAP7
 platform, OpenROAD, OpenSTA, Yosys, Verilator and KLayout. Synthesis, place and route,
@@ -166,41 +186,36 @@ table; the hand-off views of both revisions on the released layouts (`make hando
 in `runs/handoff_manifest_a.txt` and `runs/handoff_manifest_b.txt`); CI through detailed routing
 of both revisions.
 
-Closed for release 1.1 (working build, commits up to the one that records this): the
-specification and interface with both releases' narrowing rules; the patches in `eco/` (RTL of
+Closed for release 1.1 (release run of `1136495`; records up to the commit that records this):
+the specification and interface with both releases' narrowing rules; the patches in `eco/` (RTL of
 `dsel_lane_score`, model, testbench with `+test=rounding` after the random run, and checks that
 catch the top's two surviving mutants of 1.0; the other eight survivors, which no port of the top
 shows, stand in `doc/design_review.rst`); the rounding test fails on the 1.0 RTL
-(`runs/rounding_test_on_1_0.txt`); the lane's ECO with start cells locked, only changed nets
-routed again, repair on new cells (and start cells copied in place) only, its views and its
-proofs; the 1.1 tops on the lane's views with no repair needed (their parasitics, netlists and
-abstracts equal 1.0's); the 1.1 hand-off and its comparison with 1.0's
-(`runs/handoff_compare_1_1.txt`); scan shift of all 44 chains, SLVT and cells, channels and the
-reset check on release 1.1 of both revisions; revision B's pin comparison (unchanged, passed);
-CI with the ECO.
+(`runs/rounding_test_on_1_0.txt`); the lane's ECO E7 with start cells locked, the old cones' dead
+gates removed, only changed nets routed again, repair on new cells (and start cells copied in
+place) only, its views and its proofs, and every goal met; the 1.1 tops on the lane's views with
+no repair needed; SIGNOFF PASS with the release bars for four levels in the clean-checkout
+release run of `1136495` and for revision B's top in its run again at `5cc71e1` on that build
+(above); the project's scripts on release 1.1 of both revisions; the 1.1 hand-off and its
+comparison with 1.0's (`runs/handoff_compare_1_1.txt`); CI with the ECO.
 
-Open:
-
-* release 1.1 is not signed off. The lane's ECO misses its goal on net cell growth (1,497 cells
-  against 308; `signoff/pending`, with the cause), and since a top's `levels` check needs its
-  partitions' runs to pass, the 1.1 tops cannot pass either; the figures of the 1.1 runs are in
-  the table above;
-* no `make signoff` of release 1.1 from a clean checkout has run, so its duration and verdicts
-  are not known, and `v1.1` is not tagged.
+Open: nothing of release 1.1. `signoff/pending` is empty.
 
 Weaknesses that stay, with their figures:
 
-* flat timing meets the slow corner in the func mode with little room (release 1.0: revision A
-  +1.8 ps, revision B +3.7 ps); the partitions' mean clock arrivals are balanced to the top's at
+* flat timing meets the slow corner in the func mode with little room (release 1.1: revision A +1.5 ps, revision B +1.8 ps;
+  release 1.0: +1.8 and +3.7 ps); the partitions' mean clock arrivals are balanced to the top's at
   the slow corner only;
-* the lane's setup margin fell from +28.4 ps to +18.0 ps with the rounding logic, and its area of
-  cells grew 3.0% (4,657.7 to 4,796.4 um2), 989 repair buffers among the 1,896 new cells;
+* the lane's setup margin fell from +28.4 ps to +14.9 ps with the rounding logic (the score paths
+  from the score-shift registers), and its area of cells grew 0.9% (4,657.7 to 4,700.9 um2); the
+  ECO changes 24 of the lane's 40 GDS layers, so most of its masks are new;
 * the lanes are placed at 62.0% against the 63% target (within the two points that the outline
   allows);
 * every path into or out of an SRAM is an estimate (typical-only views, derated 10%), the SRAM
   macros have no GDS, and the sign-off power and IR drop rest on assumed SRAM power;
 * sign-off's `drc` ran its deck on a sample of each level's windows, as its notes say (release
-  1.0: lane 36 of 116, crossbar 36 of 165, top 183 of 912; revision B crossbar 36 of 154, top 179
-  of 893), and a mirrored or rotated placement of the block is not checked;
+  1.1: lane 36 of 116, crossbar 36 of 165, top 183 of 912; revision B crossbar 36 of 154, top
+  179 of 893; the same counts as 1.0's); for the ECO'd lane, two more draws (`--seed 2` and `3`, 36 windows each) passed too, in the working build. A mirrored or rotated placement of
+  the block is not checked;
 * not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop
   and clock slew (see `doc/integration.rst`, section "Estimated and unchecked").
