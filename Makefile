@@ -363,4 +363,83 @@ eco-picture:
 	  PICTURE_DEF=$(ECO_LANE_RESULTS)/6_final.def PICTURE_PNG=runs/dsel_lane_eco.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init -no_splash flow/eco_picture.tcl
 
+# RELEASE 1.2 SPARES
+# Each level's start layout is copied into the flow variant spare (revision_b_spare for revision
+# B's crossbar and top) and never rewritten, so 1.0 and 1.1 still build from the same checkout.
+# The groups are placed on the start layout, their tie nets routed in a scratch session and
+# spliced into its DEF, and the spliced layout extracted, streamed and, for a partition, given its
+# views. A stage is done again only when one of its inputs changes in content.
+SPARE_VARIANT = $(if $(and $(filter b,$(REVISION)),$(filter $(REVISION_B_LEVELS),$(1))),revision_b_spare,spare)
+SPARE_RESULTS = build/flow/$(1)/results/asap7/$(1)/$(call SPARE_VARIANT,$(1))
+SPARE_BUILD = build/spare/$(call SPARE_VARIANT,$(1))_$(1)
+SPARE_SCRIPTS := flow/spare_place.tcl flow/spare_route.tcl flow/spare_splice.py flow/spare_load.tcl flow/write_views.tcl \
+  flow/floorplan_util.tcl flow/common.mk
+
+# Start layouts: the lane's 1.1 ECO, the crossbars' 1.0 layouts and the tops' 1.1 layouts.
+SPARE_START = $(if $(filter dsel_lane,$(1)),$(ECO_LANE_RESULTS),$(if $(filter tarifa_dsel,$(1)),$(ECO_TOP_RESULTS),$(call RESULTS,$(1))))
+
+# GROUP GRID
+# One group at the middle of each tile's logic, and more wherever a logic cell lies further from
+# a group than the reach less 5 um. At the top, no group goes into the rows of the port registers
+# within 10 um of one. The tie nets stay on M2 to M4, below the clock trunks: routed up to M6, they
+# took 294 segments on M5 and M6 around the start wires, and the lane's mean clock latency rose by
+# 0.6 ps at the slow corner.
+SPARE_SETTINGS_dsel_lane := SPARE_REACH=25 SPARE_TILE="31.698 18.36"
+SPARE_SETTINGS_dsel_xbar := SPARE_REACH=25 SPARE_TILE="29.4084 25.7175"
+SPARE_SETTINGS_tarifa_dsel := SPARE_REACH=40 SPARE_TILE="47.9808 45" SPARE_PORT_KEEPOUT=10 \
+  SPARE_PORT_REGISTER_PORTS="pix_* ref_valid ref_line ref_data* res_*"
+SPARE_SETTINGS := SPARE_REACH_MARGIN=5 SPARE_TILE_MIN_CELLS=40 SPARE_GROUP_RADIUS=5 SPARE_TOP_LAYER=M4
+
+# The tops read the partitions' 1.2 views.
+spare_make = $(call flow_make,$(1)) FLOW_VARIANT=$(call SPARE_VARIANT,$(1)) $(SPARE_SETTINGS) $(SPARE_SETTINGS_$(1)) \
+  $(if $(filter tarifa_dsel,$(1)),LANE_VARIANT=spare XBAR_VARIANT=$(call SPARE_VARIANT,dsel_xbar))
+
+# $(1) level, $(2) the inputs that the stage follows besides its start and scripts
+define spare_stage
+	@mkdir -p $(call SPARE_BUILD,$(1)) $(call SPARE_RESULTS,$(1))
+	@echo '$(SPARE_SETTINGS) $(SPARE_SETTINGS_$(1))' > $(call SPARE_BUILD,$(1))/inputs.sha256.new
+	@sha256sum $(call SPARE_START,$(1))/6_final.def $(call SPARE_START,$(1))/6_final.sdc $(SPARE_SCRIPTS) \
+	  flow/$(1)/config.mk $(2) >> $(call SPARE_BUILD,$(1))/inputs.sha256.new
+	@if cmp -s $(call SPARE_BUILD,$(1))/inputs.sha256.new $(call SPARE_BUILD,$(1))/inputs.sha256; then \
+	  rm $(call SPARE_BUILD,$(1))/inputs.sha256.new; echo "spare stage: $(call SPARE_VARIANT,$(1)) $(1) up to date"; exit 0; fi; \
+	set -e; rm -f $(call SPARE_BUILD,$(1))/inputs.sha256; \
+	cp $(call SPARE_START,$(1))/6_final.odb $(call SPARE_RESULTS,$(1))/6_spare_start.odb; \
+	cp $(call SPARE_START,$(1))/6_final.sdc $(call SPARE_RESULTS,$(1))/6_spare_start.sdc; \
+	for step in place route; do \
+	  $(call spare_make,$(1)) RUN_SCRIPT=$(CURDIR)/flow/spare_$$step.tcl RUN_LOG_NAME_STEM=6_spare_$$step run \
+	    > $(call SPARE_BUILD,$(1))/$$step.log 2>&1 || { tail -20 $(call SPARE_BUILD,$(1))/$$step.log; exit 1; }; \
+	  grep -E "FLW-09[78][0-9]" $(call SPARE_BUILD,$(1))/$$step.log || true; \
+	done; \
+	python3 flow/spare_splice.py $(call SPARE_RESULTS,$(1))/6_spare_placed.def $(call SPARE_RESULTS,$(1))/6_spare_scratch.def \
+	  $(call SPARE_RESULTS,$(1))/6_spare_routed.def; \
+	$(call spare_make,$(1)) RUN_SCRIPT=$(CURDIR)/flow/spare_load.tcl RUN_LOG_NAME_STEM=6_spare_load run \
+	  > $(call SPARE_BUILD,$(1))/load.log 2>&1 || { tail -20 $(call SPARE_BUILD,$(1))/load.log; exit 1; }; \
+	cp $(call SPARE_RESULTS,$(1))/6_1_fill.sdc $(call SPARE_RESULTS,$(1))/6_final.sdc; \
+	$(call spare_make,$(1)) do-6_report do-gds > $(call SPARE_BUILD,$(1))/finish.log 2>&1 \
+	  || { tail -20 $(call SPARE_BUILD,$(1))/finish.log; exit 1; }; \
+	python3 flow/spare_splice.py $(call SPARE_RESULTS,$(1))/6_spare_placed.def $(call SPARE_RESULTS,$(1))/6_spare_scratch.def \
+	  $(call SPARE_RESULTS,$(1))/6_spare_routed.def --check $(call SPARE_RESULTS,$(1))/6_final.def; \
+	$(if $(filter $(PARTITIONS),$(1)),for corner in slow fast typical; do \
+	  $(call spare_make,$(1)) FLOW_TARGET=run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner run > $(call SPARE_BUILD,$(1))/views_$$corner.log 2>&1 \
+	    || { tail -20 $(call SPARE_BUILD,$(1))/views_$$corner.log; exit 1; }; \
+	done;) \
+	mv $(call SPARE_BUILD,$(1))/inputs.sha256.new $(call SPARE_BUILD,$(1))/inputs.sha256
+endef
+
+.PHONY: spare-lane spare-xbar spare-top spare-layout
+spare-lane: eco-lane
+	$(call spare_stage,dsel_lane)
+
+spare-xbar: views-dsel_xbar
+	$(call spare_stage,dsel_xbar)
+
+spare-top: eco-top spare-lane spare-xbar
+	$(call spare_stage,tarifa_dsel,$(call SPARE_RESULTS,dsel_lane)/6_final.def $(call SPARE_RESULTS,dsel_lane)/dsel_lane_*.lib \
+	  $(call SPARE_RESULTS,dsel_xbar)/6_final.def $(call SPARE_RESULTS,dsel_xbar)/dsel_xbar_*.lib)
+
+spare-layout:
+	$(MAKE) spare-top
+	$(MAKE) spare-top REVISION=b
+
 include handoff.mk

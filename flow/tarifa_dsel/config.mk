@@ -5,9 +5,11 @@ MACROS = fakeram7_2048x39
 # A top placed before the partitions are routed (as in CI) has their placed abstracts and no
 # timing views, so paths into the partitions are untimed there.
 PARTITIONS = dsel_lane dsel_xbar
-# Release 1.1's tops read the lane's ECO variant (LANE_VARIANT=eco).
+# Release 1.1's tops read the lane's ECO variant (LANE_VARIANT=eco), and release 1.2's the
+# partitions' spare variants (LANE_VARIANT=spare, XBAR_VARIANT=spare or revision_b_spare).
 LANE_VARIANT ?= base
-PARTITION_VARIANT = $(if $(filter dsel_lane,$(1)),$(LANE_VARIANT),$(if $(and $(filter b,$(REVISION)),$(filter dsel_xbar,$(1))),revision_b,base))
+XBAR_VARIANT ?= $(if $(filter b,$(REVISION)),revision_b,base)
+PARTITION_VARIANT = $(if $(filter dsel_lane,$(1)),$(LANE_VARIANT),$(XBAR_VARIANT))
 PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/$(call PARTITION_VARIANT,$(1))
 BLOCK_VIEW_LEFS = $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block).lef)
 BLOCK_VIEW_SLOW_LIBS = $(wildcard $(foreach block,$(PARTITIONS),$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib))
@@ -74,3 +76,4 @@ export CLOCK_DELAY_STEP = 22.5
 # crosses the map.
 export MAX_ROUTING_LAYER   = M7
 export ROUTING_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1
+

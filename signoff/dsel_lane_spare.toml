@@ -1,0 +1,43 @@
+include = ["signoff/dsel_lane.limits.toml", "signoff/dsel_lane_common.toml"]
+name = "dsel_lane_spare"
+design = "designs/dsel_lane_eco.json"
+
+# RELEASE 1.2
+# Release 1.1's lane with 21 groups of spare cells in the sites that fill held, and their tie
+# nets routed around the start wires.
+[files]
+synth = "build/synth/dsel_lane_eco/synth.v"
+def = "build/flow/dsel_lane/results/asap7/dsel_lane/spare/6_final.def"
+gds = "build/flow/dsel_lane/results/asap7/dsel_lane/spare/6_final.gds"
+
+[frozen]
+start = "build/flow/dsel_lane/results/asap7/dsel_lane/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["spare_*"]
+reason = "the spare cells and their tie nets are added in the sites that fill held; no start cell or wire moves"
+
+# SPARE GOALS
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# 21 groups of 20 cells.
+[[goal]]
+figure = "cells_added"
+min = 420
+max = 420
+
+# One tie net a group.
+[[goal]]
+figure = "nets_rerouted"
+max = 21
+
+[[goal]]
+figure = "die_area_um2"
+min = 10475.55
+max = 10475.56
