@@ -168,6 +168,62 @@ the views' latency is that of the rebuilt 1.0 lane, whose parasitics equal the r
 checksum. The lane's abstract equals 1.0's byte for byte (``make lane-pin-compare``), so the tops
 read the same pins and blockages.
 
+Threshold voltages
+------------------
+
+The SLVT share of all levels rose from 13.0% in release 1.0 to 16.4% in release 1.1 (``make
+levels-summary`` in the release runs of ``c996aea`` and ``1136495``, revision A). The crossbars
+and tops did not change, so the rise is the lane's alone. We counted the cells of the rebuilt 1.0
+lane (``base/6_final.def``) and of E7 (``eco/6_final.def``, both in
+``build/flow/dsel_lane/results/asap7/dsel_lane``) by the suffix of their masters (``_L``, ``_R``,
+``_SL``), with fill, decap and tap cells and the macros left out, as the levels summary counts
+them:
+
+=====================  =====  ======  =====  ======  =====
+lane cells             LVT    RVT     SLVT   total   SLVT
+=====================  =====  ======  =====  ======  =====
+1.0 lane (L21)         8,699  19,048  5,320  33,067  16.1%
+removed by E7          646    1,492   347    2,485   14.0%
+added by E7            240    543     1,864  2,647   70.4%
+1.1 lane (E7)          8,293  18,099  6,837  33,229  20.6%
+=====================  =====  ======  =====  ======  =====
+
+Each lane thus holds 1,517 more SLVT cells (6,068 in the four lanes) for a net growth of 162
+cells. Worked back from the rounded shares, the rise looks like about 1,550 a lane. The 30,582
+start cells that E7 keeps have the same masters before and after (4,973 of them SLVT), so every
+new SLVT cell is a new cell.
+
+Synthesis is not the cause. The patched synthesis maps fewer cells to SLVT than the released one
+(3,512 of 24,507 against 4,398 of 24,815, ``build/synth/dsel_lane_eco/synth.v`` and
+``build/synth/dsel_lane/synth.v``). The 2,518 cells of the netlist step entered the routed lane
+with 106 SLVT among them (4.2%), and the 2,093 of them that keep their names from the target
+netlist (``build/eco/lane/target.v``) still had synthesis's masters at that point (routed lane
+before repair, ``eco/6_eco_route.spef``).
+
+The thresholds were changed by the ECO's setup repair. It may size only new cells, works at high
+effort with area priced low, and a lower threshold costs no area. From -539.2 ps it swapped
+thresholds on 1,282 cells in its first round, on 300 in the second and on 3 after the register
+outputs were split (the repair's counts of resized cells in ``build/eco/lane/eco.log``). From
+the routed lane to E7, 1,645 of the 2,518 netlist-step cells went to SLVT (1,318 from RVT and 327
+from LVT), 175 went from RVT to LVT and 30 from LVT to RVT. The 129 cells made after the netlist
+step add 115 SLVT cells:
+
+=================================  =====  =====  =====  =====
+cells made after the netlist step  LVT    RVT    SLVT   total
+=================================  =====  =====  =====  =====
+copies of start cells              0      0      14     14
+setup repair                       1      2      62     65
+slew repair                        0      2      37     39
+register output splits             1      0      2      3
+hold repair                        0      8      0      8
+=================================  =====  =====  =====  =====
+
+With the 347 SLVT cells removed, that gives the 1,517. The lane's typical power rose from 107.86
+to 107.98 mW in sign-off (table above), leakage of the new SLVT cells included. We did not
+split the power by threshold, nor try a repair held to synthesis's thresholds, so whether setup
+closes without the swaps is not known. The share of all levels stays below the summary's limit
+of 35%.
+
 Masks
 -----
 
