@@ -2,7 +2,7 @@
 # Each level of a revision is gathered into build/handoff/REVISION/LEVEL from its layout results,
 # and no layout is built. The partitions' abstracts and timing views come from their results. The
 # top's own are written here, one corner a session, through the flow's run target.
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(if $(filter 1.2,$(HANDOFF_RELEASE)),/release_1.2)
 HANDOFF_CORES ?= 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -16,9 +16,10 @@ VARIANT_revision_a := base
 VARIANT_revision_b := revision_b
 VARIANT_revision_b_dsel_lane := base
 
-# Release 1.1 hands off the lane's ECO and each revision's top on it, with the crossbars of 1.0.
-# HANDOFF_RELEASE=1.0 hands off release 1.0 from the same build.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.2 is handed off by default. HANDOFF_RELEASE=1.1 hands off the lane's ECO and each
+# revision's top on it, with the crossbars of 1.0, and HANDOFF_RELEASE=1.0 release 1.0, from the
+# same build.
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.1)
 VARIANT_revision_a := eco
 VARIANT_revision_a_dsel_xbar := base
@@ -26,6 +27,15 @@ VARIANT_revision_b := revision_b_eco
 VARIANT_revision_b_dsel_xbar := revision_b
 VARIANT_revision_b_dsel_lane := eco
 HANDOFF_FLOW_ARGS := LANE_VARIANT=eco
+endif
+
+# HANDOFF_RELEASE=1.2 hands off every level with its spare groups, under build/handoff/release_1.2
+# so that the hand-off of 1.1 stays beside it. The top's sessions read the partitions' 1.2 views.
+ifeq ($(HANDOFF_RELEASE),1.2)
+VARIANT_revision_a := spare
+VARIANT_revision_b := revision_b_spare
+VARIANT_revision_b_dsel_lane := spare
+HANDOFF_FLOW_ARGS = LANE_VARIANT=spare XBAR_VARIANT=$(call handoff_variant,$(1),dsel_xbar)
 endif
 handoff_variant = $(or $(VARIANT_$(1)_$(2)),$(VARIANT_$(1)))
 handoff_results = $(FLOW_BUILD)/$(2)/results/asap7/$(2)/$(call handoff_variant,$(1),$(2))
@@ -154,8 +164,8 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(foreach level,$(LEVELS)
 	grep -E '^  ESTIMATE' $$root/MANIFEST.txt || true
 
 # PIN COMPARISON
-# Revision B's top pins against revision A's, from the top's abstracts. When STRIP (um) is set,
-# the strip that the two east edges give must equal it.
+# Revision B's top pins against revision A's, from the top's abstracts of HANDOFF_RELEASE. When
+# STRIP (um) is set, the strip that the two east edges give must equal it.
 PIN_COMPARE_DIR := $(HANDOFF_DIR)/pin-compare
 STRIP ?=
 
@@ -192,3 +202,25 @@ lane-pin-compare:
 	@cmp $(call RESULTS,dsel_lane)/dsel_lane.lef $(ECO_LANE_RESULTS)/dsel_lane.lef \
 	  && echo "lane-pin-compare: the lane's abstract of release 1.1 equals release 1.0's" \
 	  || { echo "lane-pin-compare: the lane's abstract of release 1.1 differs from release 1.0's"; exit 1; }
+
+# The partitions' abstracts in release 1.2 against release 1.1's. The spare groups change no pin
+# and no blockage, so the tops of 1.2 must read the same abstracts as those of 1.1. Any difference
+# fails, and one of line order alone is named as such, since the pins may come out in another
+# order from a database that was read from DEF.
+handoff_lef = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(2)/$(1).lef
+spare_lef_compare = new=$(call handoff_lef,$(1),$(2)); old=$(call handoff_lef,$(1),$(3)); \
+  if cmp $$new $$old; then \
+    echo "spare-abstract-compare: $(1) $(2) of release 1.2 has the abstract of $(3) in release 1.1"; \
+  elif [ -f $$new ] && [ -f $$old ] && [ "$$(sort $$new | sha256sum)" = "$$(sort $$old | sha256sum)" ]; then \
+    echo "spare-abstract-compare: $(1) $(2) of release 1.2 has the lines of $(3)'s abstract in release 1.1, in another order"; failed=1; \
+  else \
+    echo "spare-abstract-compare: $(1) $(2) of release 1.2 differs in its abstract from $(3) in release 1.1"; failed=1; \
+  fi
+
+.PHONY: spare-abstract-compare
+spare-abstract-compare:
+	@failed=0; \
+	$(call spare_lef_compare,dsel_lane,spare,eco); \
+	$(call spare_lef_compare,dsel_xbar,spare,base); \
+	$(call spare_lef_compare,dsel_xbar,revision_b_spare,revision_b); \
+	exit $$failed

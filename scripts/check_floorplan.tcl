@@ -165,7 +165,19 @@ if {[info exists ::env(CHECK_UTILIZATION)]} {
   set aim $::env(CHECK_UTILIZATION)
 }
 set figure "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $die_area] um2)"
-if {$aim eq ""} {
+# The targets are those of the placed level. A final layout (CHECK_STAGE=final) has the clock
+# tree, repair and the spare groups on top, so its figure is printed without a target.
+set stage place
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+  set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {place final}} {
+  puts "FAIL CHECK_STAGE '$stage', not place or final"
+  exit 1
+}
+if {$stage eq "final"} {
+  pass "$figure, final layout, no target"
+} elseif {$aim eq ""} {
   pass "$figure, no target"
 } elseif {abs($utilization - $aim) <= $tolerance} {
   pass "$figure, target $aim%"
@@ -635,11 +647,15 @@ proc clock_root {inst} {
   return ""
 }
 
+# Spare flops (spare_*) are counted apart, and none may be on a chain.
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
   } elseif {[regexp {^(DFF|SDFL)} $master]} {
     lappend plain_flops [$inst getName]
@@ -673,6 +689,9 @@ foreach bit [dict get $target chain_bits] {
       break
     }
     set flop [$next getInst]
+    if {[string match spare_* [$flop getName]]} {
+      lappend chain_faults "chain $bit holds spare flop [$flop getName]"
+    }
     lappend flops $flop
     if {[llength $flops] > 100000} {
       lappend chain_faults "chain $bit loops"
@@ -712,6 +731,7 @@ dict for {clock counts} $lengths {
 if {$chained != $scan_flops} {
   lappend chain_faults "$chained of $scan_flops scan flops on a chain"
 }
+puts "spare flops: $spare_flops, apart from the $scan_flops scan flops"
 if {[llength $chain_faults] > 0} {
   fail scan "[llength $chain_faults] scan faults, first [lindex $chain_faults 0]"
 } else {

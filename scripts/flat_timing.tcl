@@ -28,17 +28,23 @@ if {$revision eq "b"} {
 
 # RELEASE
 # Release 1.1 has the lane's ECO and each revision's top timed with it, in runs of their own.
+# Release 1.2 has runs of every level with its spare groups.
 set release 1.1
 if {[info exists ::env(FLAT_RELEASE)]} {
   set release $::env(FLAT_RELEASE)
 }
-if {$release ni {1.0 1.1}} {
-  puts "FAIL flat timing: FLAT_RELEASE '$release', not 1.0 or 1.1"
+if {$release ni {1.0 1.1 1.2}} {
+  puts "FAIL flat timing: FLAT_RELEASE '$release', not 1.0, 1.1 or 1.2"
   exit 1
 }
 if {$release eq "1.1"} {
   dict set runs dsel_lane dsel_lane_eco
   dict set runs tarifa_dsel [dict get $runs tarifa_dsel]_eco
+}
+if {$release eq "1.2"} {
+  foreach level [dict keys $runs] {
+    dict set runs $level [dict get $runs $level]_spare
+  }
 }
 set label "release $release revision [string toupper $revision] $corner $mode"
 

@@ -26,6 +26,9 @@ def signoff_folder(level):
     run = REVISION_B_RUNS.get(level, level) if arguments.revision == "b" else level
     if arguments.release == "1.1" and level in RELEASE_1_1_RUNS:
         run = RELEASE_1_1_RUNS[level].format(run=run)
+    # release 1.2 has runs of every level with its spare groups
+    if arguments.release == "1.2":
+        run += "_spare"
     try:
         return arguments.signoff.format(level=level, run=run)
     except (KeyError, IndexError, ValueError) as error:
@@ -35,7 +38,7 @@ def signoff_folder(level):
 parser = argparse.ArgumentParser()
 parser.add_argument("--revision", choices=["a", "b"], default="a")
 parser.add_argument("--signoff", default="build/signoff/{run}")
-parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1")
+parser.add_argument("--release", choices=["1.0", "1.1", "1.2"], default="1.1")
 arguments = parser.parse_args()
 revision = f"release {arguments.release} revision {arguments.revision.upper()}"
 os.chdir(ROOT)

@@ -13,6 +13,7 @@ TOP = "tarifa_dsel"
 # Revision B lays out the crossbar and the top again and keeps the lane of revision A.
 REVISION_B_LEVELS = ["dsel_xbar", "tarifa_dsel"]
 RELEASE_1_1_LEVELS = ["dsel_lane", "tarifa_dsel"]
+SPARE = re.compile(r"spare_g\d{2}_[a-z]+\d+")
 SLVT_LIMIT = 35.0
 PLANNED_CELLS = 280000
 
@@ -27,6 +28,9 @@ def results_folder(level):
     # release 1.1 has the lane's ECO and each revision's top on it
     if arguments.release == "1.1" and level in RELEASE_1_1_LEVELS:
         variant = "eco" if variant == "base" else variant + "_eco"
+    # release 1.2 adds spare groups to every level
+    if arguments.release == "1.2":
+        variant = "spare" if variant == "base" else variant + "_spare"
     try:
         return arguments.results.format(level=level, variant=variant)
     except (KeyError, IndexError, ValueError) as error:
@@ -79,7 +83,7 @@ def polygon_area(points):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--revision", choices=["a", "b"], default="a")
-parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1")
+parser.add_argument("--release", choices=["1.0", "1.1", "1.2"], default="1.1")
 parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/{variant}")
 parser.add_argument("--stage", default="6_final")
 arguments = parser.parse_args()
@@ -109,7 +113,7 @@ top_outline = []
 for level in LEVELS:
     path = layouts[level]
     outline, components = read_def(path)
-    cells = slvt = macros = 0
+    cells = slvt = macros = spares = 0
     cell_area = macro_area = 0.0
     for name, master, where in components:
         if master not in masters:
@@ -133,10 +137,12 @@ for level in LEVELS:
         if "WELLTAP" in kind:
             continue
         cells += 1
+        if SPARE.fullmatch(name):
+            spares += 1
         if master.endswith("_ASAP7_75t_SL"):
             slvt += 1
     core = polygon_area(outline)
-    figures[level] = {"cells": cells, "slvt": slvt, "macros": macros, "cell_area": cell_area,
+    figures[level] = {"cells": cells, "slvt": slvt, "spares": spares, "macros": macros, "cell_area": cell_area,
                       "macro_area": macro_area, "core": core}
     if level == TOP:
         top_outline = outline
@@ -150,25 +156,30 @@ for part in PARTITIONS:
 
 # UTILIZATION
 # Cells, taps and macros over the core, which fills the die. At the top the partitions count as
-# macros, and the core is the L.
+# macros, and the core is the L. Spare cells are placed cells, and count in the cells and the SLVT
+# share.
 print(f"{revision}, {arguments.stage}")
-print(f"{'level':<12} {'copies':>6} {'cells':>8} {'SLVT':>7} {'macros':>6} {'utilization':>11}  areas (um2)")
+print(f"{'level':<12} {'copies':>6} {'cells':>8} {'spares':>6} {'SLVT':>7} {'macros':>6} {'utilization':>11}"
+      "  areas (um2)")
 for level in LEVELS:
     figure = figures[level]
     used = 100.0 * (figure["cell_area"] + figure["macro_area"]) / figure["core"]
     share = 100.0 * figure["slvt"] / figure["cells"] if figure["cells"] else 0.0
-    print(f"{level:<12} {copies[level]:>6} {figure['cells']:>8,} {share:>6.1f}% {figure['macros']:>6} {used:>10.1f}%"
-          f"  cells {figure['cell_area']:,.0f}, macros {figure['macro_area']:,.0f}, core {figure['core']:,.0f}")
+    print(f"{level:<12} {copies[level]:>6} {figure['cells']:>8,} {figure['spares']:>6,} {share:>6.1f}%"
+          f" {figure['macros']:>6} {used:>10.1f}%  cells {figure['cell_area']:,.0f},"
+          f" macros {figure['macro_area']:,.0f}, core {figure['core']:,.0f}")
 
 # ALL LEVELS
 # The top's macros include the partitions, which are counted by their own cells and memories.
 cells = sum(copies[level] * figures[level]["cells"] for level in LEVELS)
 slvt = sum(copies[level] * figures[level]["slvt"] for level in LEVELS)
+spares = sum(copies[level] * figures[level]["spares"] for level in LEVELS)
 memories = sum(copies[level] * figures[level]["macros"] for level in LEVELS) - sum(copies[part] for part in PARTITIONS)
 if cells == 0:
     fail("no placed cells")
 share = 100.0 * slvt / cells
-print(f"all levels: {cells:,} placed cells (about {PLANNED_CELLS:,} planned), {memories} memory macros")
+print(f"all levels: {cells:,} placed cells (about {PLANNED_CELLS:,} planned), {spares:,} of them spares, "
+      f"{memories} memory macros")
 
 # CHANNELS
 # The free space from each block of the top to the next block or die edge, in each direction.

@@ -40,6 +40,9 @@ def variant(level):
     # release 1.1 has the lane's ECO and each revision's top on it
     if arguments.release == "1.1" and level in RELEASE_1_1_LEVELS:
         name = "eco" if name == "base" else name + "_eco"
+    # release 1.2 adds spare groups to every level, whose flops are on no chain
+    if arguments.release == "1.2":
+        name = "spare" if name == "base" else name + "_spare"
     return name
 
 
@@ -54,7 +57,7 @@ def run(command, log, cwd=None, env=None):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--revision", choices=["a", "b"], default="a")
-parser.add_argument("--release", choices=["1.0", "1.1"], default="1.1")
+parser.add_argument("--release", choices=["1.0", "1.1", "1.2"], default="1.1")
 parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/{variant}")
 parser.add_argument("--stage", default="6_final")
 parser.add_argument("--out")

@@ -86,6 +86,11 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
         set end [$object getName]
       }
       flop {
+        # Spare flops must stay off the chains, which the shift would not notice.
+        if {[string match spare_* [[$object getInst] getName]]} {
+          set end "passes spare flop [[$object getInst] getName] after $length flops"
+          break
+        }
         incr length
         # SDFH flops drive QN only, so every flop inverts.
         set inversion [expr {!$inversion}]
