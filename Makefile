@@ -42,12 +42,17 @@ ci-function:
 # Every level of both revisions is routed to GDS, and the checks on the placed levels then read
 # the databases that layout left behind. Revision B's netlists are revision A's, so only revision
 # A's are proved equal to the RTL here. The lane's ECO for release 1.1 needs only the routed lane,
-# so it runs beside revision A's top, and its layout is proved equal to the patched RTL.
-.PHONY: ci-layout-a ci-eco eco-route-check
+# so it runs beside revision A's top, and its layout is proved equal to the patched RTL; the
+# spare stages of the lane and the crossbar follow it there. CI builds no 1.1 top, so each
+# revision's 1.2 top starts from its 1.0 top, whose DEF the 1.1 top keeps.
+.PHONY: ci-layout-a ci-eco eco-route-check ci-spare
+CI_SPARE := SPARE_TOP_START=base SPARE_TOP_PREREQUISITES= SPARE_LANE_PREREQUISITES= SPARE_XBAR_PREREQUISITES=
 ci-layout:
 	$(MAKE) -j1 views-dsel_lane views-dsel_xbar
 	$(MAKE) -j2 ci-layout-a ci-eco
+	$(MAKE) -j1 ci-spare
 	$(MAKE) -j1 layout route-check early floorplan-check PLACED_BY=layout REVISION=b
+	$(MAKE) -j1 ci-spare REVISION=b
 
 ci-layout-a:
 	$(MAKE) -j1 layout route-check early equivalence floorplan-check PLACED_BY=layout
@@ -55,6 +60,10 @@ ci-layout-a:
 ci-eco:
 	$(MAKE) -j1 eco-lane ECO_LANE_PREREQUISITES=
 	$(MAKE) -j1 eco-route-check equiv-dsel_lane_eco
+	$(MAKE) -j1 spare-lane spare-xbar $(CI_SPARE)
+
+ci-spare:
+	$(MAKE) -j1 spare-xbar spare-top spare-check spare-frozen $(CI_SPARE)
 
 eco-route-check:
 	python3 scripts/check_route.py --reports build/flow/dsel_lane/reports/asap7/dsel_lane/eco --drc-report 6_eco_final_drc.rpt \
@@ -166,28 +175,51 @@ $(foreach part,$(PARTITIONS),views-$(part)): views-%:
 # Both revisions are built, then each level of each is signed off in turn, the partitions first, so
 # that a top finds their runs, and the project's own checks follow for each revision. A verdict
 # does not stop the others, and the target fails if any of them failed.
-SIGNOFF_CONFIGS := signoff/dsel_lane_eco.toml signoff/dsel_xbar.toml signoff/dsel_xbar_b.toml \
-  signoff/tarifa_dsel_eco.toml signoff/tarifa_dsel_b_eco.toml
+SIGNOFF_CONFIGS := signoff/dsel_lane_spare.toml signoff/dsel_xbar_spare.toml signoff/dsel_xbar_b_spare.toml \
+  signoff/tarifa_dsel_spare.toml signoff/tarifa_dsel_b_spare.toml
 # SIGNOFF_RUN_ARGS goes to every sign-off run: --record renews runs/signoff.csv from the run's
 # figures (commit the file afterwards), --release applies the release bars.
 SIGNOFF_RUN_ARGS ?=
 
-# Release 1.1 is signed off: the 1.0 layouts of both revisions are built as the ECO's base, then the
-# lane's ECO and each revision's top on it. The 1.0 configurations stay, so that 1.0 can still be
-# signed off from the same build.
+# Release 1.2 is signed off: the 1.0 layouts of both revisions are built, then the lane's ECO and
+# each revision's 1.1 top on it, then every level's spare stage. The partitions' latency is
+# compared with 1.1's and both revisions are timed flat before the tops are signed off. The 1.0
+# and 1.1 configurations stay, so that both can still be signed off from the same build.
 signoff:
 	$(MAKE) layout
 	$(MAKE) layout REVISION=b
 	$(MAKE) eco-top
 	$(MAKE) eco-top REVISION=b
-	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
+	$(MAKE) spare-layout
+	$(MAKE) spare-latency
+	@failed=0; \
+	$(MAKE) -k spare-flat-timing || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run $$config $(SIGNOFF_RUN_ARGS) || failed=1; \
 	done; \
-	$(MAKE) -k signoff-scripts || failed=1; \
-	$(MAKE) -k signoff-scripts REVISION=b || failed=1; \
+	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.2 || failed=1; \
+	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.2 REVISION=b || failed=1; \
 	$(MAKE) -k reset-check RESET_SOURCES=$(ECO_SOURCES)/ || failed=1; \
-	$(MAKE) -k pin-compare pin-compare-bad lane-pin-compare top-layout-compare || failed=1; \
-	$(MAKE) -k top-layout-compare REVISION=b || failed=1; \
+	$(MAKE) -k spare-check spare-check-bad spare-floorplan-check || failed=1; \
+	$(MAKE) -k spare-check spare-floorplan-check REVISION=b || failed=1; \
+	$(MAKE) -k pin-compare pin-compare-bad spare-abstract-compare || failed=1; \
+	exit $$failed
+
+# FLAT TIMING BEFORE THE TOPS' SIGN-OFF
+# Sign-off's own export and extraction of each 1.2 level, in a folder of their own, give the flat
+# timing of both revisions before the whole runs.
+PRE_SIGNOFF_VIEWS := build/signoff-pre
+.PHONY: spare-flat-timing
+spare-flat-timing:
+	@mkdir -p $(PRE_SIGNOFF_VIEWS)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config --only parasitics --out $(PRE_SIGNOFF_VIEWS)/$$name > $(PRE_SIGNOFF_VIEWS)/$$name.log 2>&1 \
+	    || { tail -5 $(PRE_SIGNOFF_VIEWS)/$$name.log; exit 1; }; \
+	done
+	@failed=0; \
+	$(MAKE) flat-timing SCRIPTS_RELEASE=1.2 SCRIPTS_VIEWS=$(PRE_SIGNOFF_VIEWS) SCRIPTS_OUT=build/signoff-scripts/before_1.2/revision_a || failed=1; \
+	$(MAKE) flat-timing SCRIPTS_RELEASE=1.2 SCRIPTS_VIEWS=$(PRE_SIGNOFF_VIEWS) SCRIPTS_OUT=build/signoff-scripts/before_1.2/revision_b REVISION=b || failed=1; \
 	exit $$failed
 
 # SIGN-OFF SCRIPTS
@@ -195,8 +227,9 @@ signoff:
 # placed-views and then signoff-scripts with SCRIPTS_RELEASE=1.0 SCRIPTS_STAGE=3_place
 # SCRIPTS_VIEWS=$(PLACED_VIEWS) SCRIPTS_CLOCKS=ideal; ir-sum then fails, since only a sign-off run
 # measures the drop.
-# SCRIPTS_RELEASE=1.0 checks release 1.0 from the same build, and the placed levels have only 1.0.
-SCRIPTS_RELEASE ?= 1.1
+# SCRIPTS_RELEASE=1.0 or 1.1 checks those releases from the same build, and the placed levels have
+# only 1.0.
+SCRIPTS_RELEASE ?= 1.2
 SCRIPTS_OUT ?= build/signoff-scripts/release_$(SCRIPTS_RELEASE)/revision_$(REVISION)
 SCRIPTS_STAGE ?= 6_final
 SCRIPTS_VIEWS ?= build/signoff
@@ -375,8 +408,10 @@ SPARE_BUILD = build/spare/$(call SPARE_VARIANT,$(1))_$(1)
 SPARE_SCRIPTS := flow/spare_place.tcl flow/spare_route.tcl flow/spare_splice.py flow/spare_load.tcl flow/write_views.tcl \
   flow/floorplan_util.tcl flow/common.mk
 
-# Start layouts: the lane's 1.1 ECO, the crossbars' 1.0 layouts and the tops' 1.1 layouts.
-SPARE_START = $(if $(filter dsel_lane,$(1)),$(ECO_LANE_RESULTS),$(if $(filter tarifa_dsel,$(1)),$(ECO_TOP_RESULTS),$(call RESULTS,$(1))))
+# Start layouts: the lane's 1.1 ECO, the crossbars' 1.0 layouts and the tops' 1.1 layouts, or
+# with SPARE_TOP_START=base the tops' 1.0 layouts, whose DEFs the 1.1 tops keep.
+SPARE_TOP_START ?= eco
+SPARE_START = $(if $(filter dsel_lane,$(1)),$(ECO_LANE_RESULTS),$(if $(filter tarifa_dsel,$(1)),$(if $(filter base,$(SPARE_TOP_START)),$(call RESULTS,$(1)),$(ECO_TOP_RESULTS)),$(call RESULTS,$(1))))
 
 # GROUP GRID
 # One group at the middle of each tile's logic, and more wherever a logic cell lies further from
@@ -384,11 +419,11 @@ SPARE_START = $(if $(filter dsel_lane,$(1)),$(ECO_LANE_RESULTS),$(if $(filter ta
 # within 10 um of one. The tie nets stay on M2 to M4, below the clock trunks: routed up to M6, they
 # took 294 segments on M5 and M6 around the start wires, and the lane's mean clock latency rose by
 # 0.6 ps at the slow corner.
-SPARE_SETTINGS_dsel_lane := SPARE_REACH=25 SPARE_TILE="31.698 18.36"
-SPARE_SETTINGS_dsel_xbar := SPARE_REACH=25 SPARE_TILE="29.4084 25.7175"
-SPARE_SETTINGS_tarifa_dsel := SPARE_REACH=40 SPARE_TILE="47.9808 45" SPARE_PORT_KEEPOUT=10 \
+SPARE_SETTINGS_dsel_lane := SPARE_REACH=25 SPARE_TILE="31.698 18.36" SPARE_EDGE_MARGIN=3
+SPARE_SETTINGS_dsel_xbar := SPARE_REACH=25 SPARE_TILE="29.4084 25.7175" SPARE_EDGE_MARGIN=3
+SPARE_SETTINGS_tarifa_dsel := SPARE_REACH=40 SPARE_TILE="479.808 180" SPARE_EDGE_MARGIN=1.5 SPARE_PORT_KEEPOUT=10 \
   SPARE_PORT_REGISTER_PORTS="pix_* ref_valid ref_line ref_data* res_*"
-SPARE_SETTINGS := SPARE_REACH_MARGIN=5 SPARE_TILE_MIN_CELLS=40 SPARE_GROUP_RADIUS=5 SPARE_TOP_LAYER=M4
+SPARE_SETTINGS := SPARE_REACH_MARGIN=5 SPARE_TILE_MIN_CELLS=40 SPARE_TOP_LAYER=M4
 
 # The tops read the partitions' 1.2 views.
 spare_make = $(call flow_make,$(1)) FLOW_VARIANT=$(call SPARE_VARIANT,$(1)) $(SPARE_SETTINGS) $(SPARE_SETTINGS_$(1)) \
@@ -427,14 +462,20 @@ define spare_stage
 	mv $(call SPARE_BUILD,$(1))/inputs.sha256.new $(call SPARE_BUILD,$(1))/inputs.sha256
 endef
 
-.PHONY: spare-lane spare-xbar spare-top spare-layout
-spare-lane: eco-lane
+# CI has built each stage's start before and leaves out the prerequisites, which would look at
+# layouts that another branch is building.
+SPARE_LANE_PREREQUISITES ?= eco-lane
+SPARE_XBAR_PREREQUISITES ?= views-dsel_xbar
+SPARE_TOP_PREREQUISITES ?= eco-top spare-lane spare-xbar
+
+.PHONY: spare-lane spare-xbar spare-top spare-layout spare-frozen
+spare-lane: $(SPARE_LANE_PREREQUISITES)
 	$(call spare_stage,dsel_lane)
 
-spare-xbar: views-dsel_xbar
+spare-xbar: $(SPARE_XBAR_PREREQUISITES)
 	$(call spare_stage,dsel_xbar)
 
-spare-top: eco-top spare-lane spare-xbar
+spare-top: $(SPARE_TOP_PREREQUISITES)
 	$(call spare_stage,tarifa_dsel,$(call SPARE_RESULTS,dsel_lane)/6_final.def $(call SPARE_RESULTS,dsel_lane)/dsel_lane_*.lib \
 	  $(call SPARE_RESULTS,dsel_xbar)/6_final.def $(call SPARE_RESULTS,dsel_xbar)/dsel_xbar_*.lib)
 
@@ -442,4 +483,37 @@ spare-layout:
 	$(MAKE) spare-top
 	$(MAKE) spare-top REVISION=b
 
+# Each 1.2 level with its groups marked, under -gui on the offscreen platform as eco-picture is.
+.PHONY: spare-pictures
+SPARE_PICTURE = runs/$(1)$(if $(filter revision_b_spare,$(call SPARE_VARIANT,$(1))),_b)_spare.png
+spare-pictures:
+	@for level in $(REVISION_LEVELS); do \
+	  $(MAKE) -s spare-picture-$$level || exit 1; \
+	done
+
+$(foreach level,$(LEVELS),spare-picture-$(level)): spare-picture-%:
+	PICTURE_LEFS="$(PLATFORM_LEFS) $(if $(filter tarifa_dsel,$*),$(foreach part,$(PARTITIONS),$(call SPARE_RESULTS,$(part))/$(part).lef))" \
+	  PICTURE_DEF=$(call SPARE_RESULTS,$*)/6_final.def PICTURE_PNG=$(call SPARE_PICTURE,$*) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -no_splash flow/spare_picture.tcl
+
+# The partitions' mean register clock latency in their 1.2 views against their 1.1 views, at each
+# corner for an ideal edge and for each input slew, read before the tops are built on them.
+SPARE_LATENCY_LEVELS := dsel_lane:$(ECO_LANE_RESULTS):$(call SPARE_RESULTS,dsel_lane) \
+  dsel_xbar:$(call RESULTS,dsel_xbar):$(call SPARE_RESULTS,dsel_xbar) \
+  dsel_xbar:build/flow/dsel_xbar/results/asap7/dsel_xbar/revision_b:build/flow/dsel_xbar/results/asap7/dsel_xbar/revision_b_spare
+.PHONY: spare-latency
+spare-latency:
+	@printf '%-28s %-8s %8s %8s %8s %14s\n' "partition view" corner "1.1 ps" "1.2 ps" change "largest change"
+	@for entry in $(SPARE_LATENCY_LEVELS); do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; before=$${rest%%:*}; after=$${rest#*:}; \
+	  for corner in slow typical fast; do \
+	    paste -d' ' $$before/$${level}_$$corner.latency_by_slew $$after/$${level}_$$corner.latency_by_slew | \
+	      awk -v name="$$(basename $$after)/$$level" -v corner=$$corner \
+	        '$$1 != $$3 { exit 2 } NR == 1 { ideal = $$2; spare = $$4 } { change = $$4 - $$2; if (change < 0) change = -change; \
+	         if (change > most) most = change } END { printf "%-28s %-8s %8.1f %8.1f %+8.1f %11.1f ps\n", name, corner, ideal, spare, spare - ideal, most }' \
+	      || { echo "spare-latency: $$level $$corner views have other slews"; exit 1; }; \
+	  done; \
+	done
+
 include handoff.mk
+include spare_checks.mk

@@ -311,6 +311,75 @@ layouts, had the same kind of reading. Its findings are fixed in the plan.
        RTL, model and testbench changes are patches in ``eco/``.
      - The specification, section Detectors.
 
+Review of release 1.2
+---------------------
+
+The plan for release 1.2, spare cells in every hardened level so that a later change can be
+made in metal alone, had the same kind of reading. Its findings are fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R26
+     - serious
+     - The plan listed the spares' constant outputs under ``[[allow]]`` in
+       structure. To the sign-off command a constant output is an output
+       port driven by a constant, so the entry matches nothing, and
+       ``structure`` fails at all five 1.2 levels, the tops' ``levels`` with
+       it.
+     - No structure allowance for spares.
+     - ``structure`` and ``levels`` in the 1.2 sign-off runs.
+   * - R27
+     - serious
+     - On the whole database the router moves neighbouring wires and clock
+       trunks however they are marked, and FIXED wires stall it. A goal on
+       rerouted nets would fail, and the partitions' clock wires and latency
+       could move.
+     - Tie nets named ``spare_*``, routed in a scratch session from the
+       placed layout in which every start net is a special net holding its
+       own wires and vias, and spliced into the level's DEF. ``[frozen]``
+       keeps every metal and via layer with ``spare_*`` excepted, and
+       ``nets_rerouted`` is at most the tie-net count.
+     - ``frozen`` (layers, clock tree) and ``goals`` at each 1.2 level.
+   * - R28
+     - serious
+     - Flat timing at SS func has +1.5 ps. A moved lane clock wire or new
+       wiring beside the west input registers can make it negative, and the
+       top's port skew is 33.0 of 37.0 ps. The plan dropped 1.1's latency
+       comparison and top ECO, and its top frozen table and goal would fail
+       the resize of a lane clock-pin buffer.
+     - The partitions' latency is compared with 1.1's before the tops are
+       built. A top may take an ECO for any miss, with resized clock-pin
+       buffers under ``except`` and ``cells_added`` bounded by the spares
+       and the repair cells listed. No top group goes into the port
+       registers' rows. Flat timing runs before the tops' sign-off.
+     - ``make spare-latency``; ``make spare-flat-timing`` on both revisions
+       at both corners and modes.
+   * - R29
+     - minor
+     - CI builds no 1.1 top, and revision B's top route already ends CI.
+     - CI's 1.2 tops start from the 1.0 top databases, whose DEFs the 1.1 tops
+       keep. CI's duration is measured on a clean clone.
+     - CI's duration in the README.
+   * - R30
+     - minor
+     - The floorplan check fails a layout whose scan flops are not all on a
+       chain, which spare flops never are.
+     - The check counts ``spare_*`` flops apart.
+     - ``make spare-floorplan-check`` on the 1.2 levels of both revisions.
+   * - R31
+     - minor
+     - The plan cited 1.1's change as what spares are for, but about 300
+       unsized gates and flops a lane cannot carry a datapath change.
+     - The plan states the class of change that spares serve.
+     - The integration notes, section Spare cells.
+
 Mutants alive after release 1.0
 -------------------------------
 

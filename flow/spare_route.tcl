@@ -48,29 +48,57 @@ utl::info FLW 985 "$held start nets held as special nets with $shapes shapes, $t
 
 # BLOCKED SPARES
 # Where a start wire covers every way into a spare's input, or crosses the M2 of a flop or XOR
-# that sits under it, the spare is moved by a few sites or rows within its group, every other cell
-# locked, and the tie nets are routed again. A violation of a tie wire moves the spare of that net
-# nearest to it. The sites given up are blocked until the tie nets route clean.
-set offsets {{0 2} {0 -2} {6 0} {-6 0} {0 4} {0 -4} {12 2} {-12 -2} {12 -2} {-12 2} {20 0} {-20 0} {0 6} {0 -6}}
+# that sits under it, the spare is moved to another place about its group's target, every other
+# cell locked, and the tie nets are routed again. A violation of a tie wire moves the spare of
+# that net whose pin lies nearest to it. The sites given up are blocked until the tie nets route
+# clean, as are the port registers' rows at the top. Moves from a spare's last place walked some
+# spares 30 um from their groups. Against fixed start wires, a violation that ten iterations leave
+# stays to the last, so the route stops there.
+set offsets {
+  {-5 -2} {5 2} {-5 2} {5 -2} {0 -3} {0 3} {-8 0} {8 0} {-3 -1} {3 1} {-3 1} {3 -1}
+  {-10 -2} {10 2} {-10 2} {10 -2} {0 -5} {0 5} {-12 0} {12 0}
+}
+set group_targets [dict create]
+set stream [open $::env(RESULTS_DIR)/6_spare_groups.txt]
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line prefix tx ty
+  dict set group_targets $prefix [list $tx $ty]
+}
+close $stream
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set tries [dict create]
+set stuck [dict create]
 set failed_sites {}
+set stream [open $::env(RESULTS_DIR)/6_spare_keepouts.txt]
+foreach box [split [string trim [read $stream]] "\n"] {
+  if {$box ne ""} {
+    lassign $box x0 y0 x1 y1
+    lappend failed_sites [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  }
+}
+close $stream
 set report $::env(REPORTS_DIR)/6_spare_route_drc.rpt
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(SPARE_TOP_LAYER)
 
+# The spare whose pin lies nearest a tie wire's violation, since the router leaves one only where
+# a pin has no other way in. One moved four times gives way to the next nearest.
 proc nearest_spare {net_name x y} {
-  set best ""
-  set best_distance 1e30
+  set ranked {}
   foreach iterm [[$::block findNet $net_name] getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y)}]
-    if {$distance < $best_distance} {
-      set best [[$iterm getInst] getName]
-      set best_distance $distance
+    set box [$iterm getBBox]
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    lappend ranked [list [expr {hypot($dx, $dy)}] [[$iterm getInst] getName]]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  foreach entry $ranked {
+    set name [lindex $entry 1]
+    if {![dict exists $::tries $name] || [dict get $::tries $name] < 4} {
+      return $name
     }
   }
-  return $best
+  return [lindex $ranked 0 1]
 }
 
 for {set attempt 0} {1} {incr attempt} {
@@ -81,7 +109,7 @@ for {set attempt 0} {1} {incr attempt} {
   }
   global_route
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report \
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 10 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(SPARE_TOP_LAYER) -verbose 1} message]
   set output [utl::teeStringEnd]
   set movers [dict create]
@@ -100,6 +128,7 @@ for {set attempt 0} {1} {incr attempt} {
     if {[llength $violations] == 0} {
       break
     }
+    set stuck_nets [dict create]
     foreach {-> type sources x0 y0 x1 y1} $violations {
       set mover ""
       foreach source $sources {
@@ -111,6 +140,7 @@ for {set attempt 0} {1} {incr attempt} {
         foreach source $sources {
           if {[regexp {^net:(spare_\S+)} $source -> name]} {
             set mover [nearest_spare $name [dbu [expr {($x0 + $x1) / 2}]] [dbu [expr {($y0 + $y1) / 2}]]]
+            dict set stuck_nets $name 1
           }
         }
       }
@@ -119,9 +149,22 @@ for {set attempt 0} {1} {incr attempt} {
       }
       dict set movers $mover 1
     }
+    # A tie net that keeps a violation for six attempts has its whole group but the flops and XOR
+    # shuffled about the group's target.
+    foreach name [dict keys $stuck_nets] {
+      dict incr stuck $name
+      if {[dict get $stuck $name] % 6 == 0} {
+        foreach iterm [[$block findNet $name] getITerms] {
+          set member [[$iterm getInst] getName]
+          if {![string match *_dff* $member] && ![string match *_xor* $member]} {
+            dict set movers $member 1
+          }
+        }
+      }
+    }
     utl::info FLW 991 "attempt $attempt: [expr {[llength $violations] / 7}] violations, [dict size $movers] spares to move"
   }
-  if {$attempt >= 40} {
+  if {$attempt >= 80} {
     utl::error FLW 987 "tie nets not routed clean after $attempt attempts"
   }
 
@@ -134,15 +177,12 @@ for {set attempt 0} {1} {incr attempt} {
     set inst [$block findInst $name]
     dict incr tries $name
     set try [dict get $tries $name]
-    if {$try > [llength $offsets]} {
-      utl::error FLW 992 "$name finds no clean place after [llength $offsets] moves"
-    }
-    lassign [lindex $offsets [expr {$try - 1}]] dx dy
-    lassign [$inst getLocation] x y
+    lassign [lindex $offsets [expr {($try - 1) % [llength $offsets]}]] dx dy
+    lassign [dict get $group_targets [string range $name 0 8]] tx ty
     set box [$inst getBBox]
     lappend failed_sites [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x + $dx * $site_width}] [expr {$y + $dy * $row_height}]
+    $inst setLocation [dbu [snap [expr {$tx + $dx}] [microns $site_width]]] [dbu [snap [expr {$ty + $dy * [microns $row_height]}] [microns $row_height]]]
   }
   detailed_placement
   foreach other [$block getInsts] {

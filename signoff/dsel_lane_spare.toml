@@ -3,7 +3,7 @@ name = "dsel_lane_spare"
 design = "designs/dsel_lane_eco.json"
 
 # RELEASE 1.2
-# Release 1.1's lane with 21 groups of spare cells in the sites that fill held, and their tie
+# Release 1.1's lane with 25 groups of spare cells in the sites that fill held, and their tie
 # nets routed around the start wires.
 [files]
 synth = "build/synth/dsel_lane_eco/synth.v"
@@ -26,16 +26,16 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# 21 groups of 20 cells.
+# 25 groups of 20 cells.
 [[goal]]
 figure = "cells_added"
-min = 420
-max = 420
+min = 500
+max = 500
 
 # One tie net a group.
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 25
 
 [[goal]]
 figure = "die_area_um2"
