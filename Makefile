@@ -515,5 +515,14 @@ spare-latency:
 	  done; \
 	done
 
+# The sign-off command's frozen table on the 1.2 levels of a revision, as CI runs it. The goals
+# wait for the whole runs, since the tops' goals include the testbench's figures.
+SPARE_CONFIGS = $(if $(filter b,$(REVISION)),signoff/dsel_xbar_b_spare.toml signoff/tarifa_dsel_b_spare.toml,\
+  signoff/dsel_lane_spare.toml signoff/dsel_xbar_spare.toml signoff/tarifa_dsel_spare.toml)
+spare-frozen:
+	@for config in $(SPARE_CONFIGS); do \
+	  $(SIGNOFF) run $$config --only frozen,placement --out $(CI_OUT)/$$(basename $$config .toml).frozen || exit 1; \
+	done
+
 include handoff.mk
 include spare_checks.mk

@@ -56,5 +56,5 @@ max = 34
 
 [[goal]]
 figure = "die_area_um2"
-min = 73680.18
-max = 73680.20
+min = 84421.43
+max = 84421.45

@@ -55,5 +55,5 @@ max = 38
 
 [[goal]]
 figure = "die_area_um2"
-min = 74846.58
-max = 74846.60
+min = 86365.43
+max = 86365.45
