@@ -483,6 +483,23 @@ spare-layout:
 	$(MAKE) spare-top
 	$(MAKE) spare-top REVISION=b
 
+# The GDS layers that each 1.2 level of a revision changes against its start, the tops' merged
+# partitions included. Builds nothing.
+.PHONY: spare-layers
+spare-layers:
+	@mkdir -p build/spare
+	@for level in $(REVISION_LEVELS); do \
+	  python3 scripts/gds_layers_diff.py $$($(MAKE) -s spare-start-$$level)/6_final.gds \
+	    build/flow/$$level/results/asap7/$$level/$$(basename $$($(MAKE) -s spare-variant-$$level))/6_final.gds --top $$level \
+	    --tile 40 --threads 4 --output build/spare/layers_$$($(MAKE) -s spare-variant-$$level)_$$level.txt || exit 1; \
+	done
+
+.PHONY: $(foreach level,$(LEVELS),spare-start-$(level) spare-variant-$(level))
+$(foreach level,$(LEVELS),spare-start-$(level)): spare-start-%:
+	@echo $(call SPARE_START,$*)
+$(foreach level,$(LEVELS),spare-variant-$(level)): spare-variant-%:
+	@echo $(call SPARE_VARIANT,$*)
+
 # Each 1.2 level with its groups marked, under -gui on the offscreen platform as eco-picture is.
 .PHONY: spare-pictures
 SPARE_PICTURE = runs/$(1)$(if $(filter revision_b_spare,$(call SPARE_VARIANT,$(1))),_b)_spare.png
