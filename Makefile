@@ -44,18 +44,21 @@ ci-function:
 # A's are proved equal to the RTL here. The lane's ECO for release 1.1 needs only the routed lane,
 # so it runs beside revision A's top, and its layout is proved equal to the patched RTL; the
 # spare stages of the lane and the crossbar follow it there. CI builds no 1.1 top, so each
-# revision's 1.2 top starts from its 1.0 top, whose DEF the 1.1 top keeps.
-.PHONY: ci-layout-a ci-eco eco-route-check ci-spare
+# revision's 1.2 top starts from its 1.0 top, whose DEF the 1.1 top keeps; revision A's runs
+# beside revision B's layout.
+.PHONY: ci-layout-a ci-layout-b ci-eco eco-route-check ci-spare
 CI_SPARE := SPARE_TOP_START=base SPARE_TOP_PREREQUISITES= SPARE_LANE_PREREQUISITES= SPARE_XBAR_PREREQUISITES=
 ci-layout:
 	$(MAKE) -j1 views-dsel_lane views-dsel_xbar
 	$(MAKE) -j2 ci-layout-a ci-eco
-	$(MAKE) -j1 ci-spare
-	$(MAKE) -j1 layout route-check early floorplan-check PLACED_BY=layout REVISION=b
+	$(MAKE) -j2 ci-spare ci-layout-b
 	$(MAKE) -j1 ci-spare REVISION=b
 
 ci-layout-a:
 	$(MAKE) -j1 layout route-check early equivalence floorplan-check PLACED_BY=layout
+
+ci-layout-b:
+	$(MAKE) -j1 layout route-check early floorplan-check PLACED_BY=layout REVISION=b
 
 ci-eco:
 	$(MAKE) -j1 eco-lane ECO_LANE_PREREQUISITES=
@@ -202,7 +205,8 @@ signoff:
 	$(MAKE) -k reset-check RESET_SOURCES=$(ECO_SOURCES)/ || failed=1; \
 	$(MAKE) -k spare-check spare-check-bad spare-floorplan-check || failed=1; \
 	$(MAKE) -k spare-check spare-floorplan-check REVISION=b || failed=1; \
-	$(MAKE) -k pin-compare pin-compare-bad spare-abstract-compare || failed=1; \
+	$(MAKE) -k pin-compare pin-compare-bad spare-abstract-compare top-layout-compare || failed=1; \
+	$(MAKE) -k top-layout-compare REVISION=b || failed=1; \
 	exit $$failed
 
 # FLAT TIMING BEFORE THE TOPS' SIGN-OFF

@@ -27,8 +27,10 @@ gds = "build/flow/dsel_lane/results/asap7/dsel_lane/spare/6_final.gds"
 report = "build/signoff/dsel_lane_spare/report.json"
 lib = { slow = "build/flow/dsel_lane/results/asap7/dsel_lane/spare/dsel_lane_slow.lib", typical = "build/flow/dsel_lane/results/asap7/dsel_lane/spare/dsel_lane_typical.lib", fast = "build/flow/dsel_lane/results/asap7/dsel_lane/spare/dsel_lane_fast.lib" }
 
+# The 1.1 top's DEF equals the 1.0 top's byte for byte (make top-layout-compare), and CI builds
+# only the 1.0 top, so the frozen table starts from that.
 [frozen]
-start = "build/flow/tarifa_dsel/results/asap7/tarifa_dsel/revision_b_eco/6_final.def"
+start = "build/flow/tarifa_dsel/results/asap7/tarifa_dsel/revision_b/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 except = ["spare_*"]
