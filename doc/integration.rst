@@ -387,6 +387,62 @@ selects do not change. Since the lane is placed in the top, the top's masks chan
 layers. The hand-off of release 1.1 (``make handoff``) gathers the same files as 1.0's;
 ``runs/handoff_compare_1_1.txt`` lists which of them changed.
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to every hardened level of both revisions, so that a
+later logic change can be made in the metal and via layers alone. Function, ports, pins, clocks
+and budgets are those of release 1.1, and no start cell or wire moved (sign-off's ``frozen``
+table at each level).
+
+Each group holds 20 cells that sit together around one tie cell, named
+``spare_g<NN>_<kind><n>``:
+
+=========================  =====  ============================================
+kind                       cells  cell and threshold
+=========================  =====  ============================================
+``nand``                   4      ``NAND2x1``, three LVT and one SLVT
+``nor``                    4      ``NOR2x1``, LVT
+``inv``                    2      ``INVx2``, one LVT and one SLVT
+``buf``                    2      ``BUFx4``, LVT
+``aoi``                    2      ``AOI22x1``, LVT
+``oai``                    2      ``OAI22x1``, LVT
+``xor``                    1      ``XOR2x1``, LVT
+``dff``                    2      ``SDFHx1``, RVT, the design's register
+``tielo``                  1      ``TIELOx1``, LVT
+=========================  =====  ============================================
+
+Every input of a group, the flops' ``CLK``, ``D``, ``SI`` and ``SE`` among them, is on the
+group's tie net ``spare_g<NN>_tie``, and every output is open. The spare flops are on no scan
+chain and are not clocked by the tree, so the tree, its skew and its latency are as signed off. A
+change that uses a spare flop must route the clock to it in metal and check the balance of the
+tree itself. A threshold cannot change in metal, so a late setup fix can only take one of the two
+SLVT gates of a group.
+
+============  ======  ======  ===================  ==========
+level         groups  spares  reach bound, worst   of cells
+============  ======  ======  ===================  ==========
+lane          25      500     25 um, 20.5 um       1.5%
+crossbar A    23      460     25 um, 19.9 um       1.5%
+crossbar B    24      480     25 um, 22.2 um       1.6%
+top A         38      760     40 um, 39.0 um       4.2%
+top B         34      680     40 um, 37.0 um       3.8%
+============  ======  ======  ===================  ==========
+
+The reach is the distance from a logic cell's centre to the centroid of its nearest group
+(``make spare-check``, which lists every group with its place). At the top the logic lies in
+narrow channels, so the bound of 40 um needs a group about every 70 um of channel, and the share
+of the top's own cells comes out above the 1 to 2% that the partitions hold. No top group lies in
+the rows of the port registers (west inputs, south references, east results) within 10 um of
+one. Groups in the top's east channel, 3 um wide between the result registers' rows, are spread
+over up to 34 um.
+
+Spares serve the changes that a late fix usually needs: a few gates at one place, such as a
+missing term of a condition, an enable, a polarity or a constant, on a path with some margin. A
+spare cannot be resized, and it lies up to 25 um (40 um at the top) from the logic that it
+joins, so a change on a path of little slack may not close. A datapath change like release 1.1's
+(2,647 cells over 24 scorers, closed by sizing and threshold swaps) still needs the base layers.
+
 Estimated and unchecked
 -----------------------
 

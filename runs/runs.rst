@@ -117,7 +117,16 @@ E4     2026-12-26  lane ECO  GDS              -102.9      -2,388      +13.8     
 E5     2026-12-26  lane ECO  GDS              +9.4        0           +13.8      --                              0          --              eco_lane_1_1
 E6     2026-12-26  lane ECO  GDS, sign-off    +9.0        0           +13.8      --                              0          --              eco_lane_1_1
 E7     2026-12-26  lane ECO  GDS, sign-off    +13.9       0           +13.8      105 tracks (incremental)        0          --              eco_lane_1_1
+S1     2026-12-27  lane      GDS, sign-off    +13.8       0           +13.8      tie nets only                   0          --              spares_1_2
+S2     2026-12-27  crossbar  GDS, sign-off    +23.1       0           +13.4      tie nets only                   0          --              spares_1_2
+S3     2026-12-27  xbar B    GDS, sign-off    +22.1       0           +14.1      tie nets only                   0          --              spares_1_2
+S4     2026-12-27  top       GDS, sign-off    +8.7        0           +19.2      tie nets only                   0          --              spares_1_2
+S5     2026-12-27  top B     GDS, sign-off    +9.2        0           +17.2      tie nets only                   0          --              spares_1_2
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
+
+S1 to S5 are release 1.2's spare stages of ``98c0e68`` on E7, X16, X17 and the two 1.1 tops, in
+the working build. Their tie nets were routed in a scratch session and spliced in, so the DRC
+column is the router's count there.
 
 E1 to E7 are release 1.1's ECO of the routed lane L21 (its rebuilt 1.0 layout), on the RTL that
 ``eco/`` patches; E1 did not close its route, so it has no timing. E7 is the ECO of record; E6 was

@@ -28,6 +28,20 @@ dsel_lane_eco,setup_slack_ns,0.014857
 dsel_lane_eco,synth_cells,24507
 dsel_lane_eco,timed_endpoints,23454
 dsel_lane_eco,wire_length_um,216472
+dsel_lane_spare,bench_gpixel_per_s,43.202
+dsel_lane_spare,bench_latency_cycles,144
+dsel_lane_spare,cell_area_um2,4764.73
+dsel_lane_spare,core_area_um2,10475.6
+dsel_lane_spare,die_area_um2,10475.6
+dsel_lane_spare,excepted_endpoints,0
+dsel_lane_spare,exceptions,2
+dsel_lane_spare,hold_slack_ns,0.012685
+dsel_lane_spare,period_ns,0.7407
+dsel_lane_spare,power_mw,107.984
+dsel_lane_spare,setup_slack_ns,0.014826
+dsel_lane_spare,synth_cells,24507
+dsel_lane_spare,timed_endpoints,23454
+dsel_lane_spare,wire_length_um,216951
 dsel_xbar,bench_gpixel_per_s,43.202
 dsel_xbar,bench_latency_cycles,144
 dsel_xbar,cell_area_um2,4907.77
@@ -56,6 +70,34 @@ dsel_xbar_b,setup_slack_ns,0.023108
 dsel_xbar_b,synth_cells,20010
 dsel_xbar_b,timed_endpoints,32196
 dsel_xbar_b,wire_length_um,311320
+dsel_xbar_b_spare,bench_gpixel_per_s,43.202
+dsel_xbar_b_spare,bench_latency_cycles,144
+dsel_xbar_b_spare,cell_area_um2,4991.75
+dsel_xbar_b_spare,core_area_um2,14015.2
+dsel_xbar_b_spare,die_area_um2,14015.2
+dsel_xbar_b_spare,excepted_endpoints,0
+dsel_xbar_b_spare,exceptions,2
+dsel_xbar_b_spare,hold_slack_ns,0.013547
+dsel_xbar_b_spare,period_ns,0.7407
+dsel_xbar_b_spare,power_mw,115.976
+dsel_xbar_b_spare,setup_slack_ns,0.025799
+dsel_xbar_b_spare,synth_cells,20010
+dsel_xbar_b_spare,timed_endpoints,32196
+dsel_xbar_b_spare,wire_length_um,311853
+dsel_xbar_spare,bench_gpixel_per_s,43.202
+dsel_xbar_spare,bench_latency_cycles,144
+dsel_xbar_spare,cell_area_um2,4966.46
+dsel_xbar_spare,core_area_um2,15126.2
+dsel_xbar_spare,die_area_um2,15126.2
+dsel_xbar_spare,excepted_endpoints,0
+dsel_xbar_spare,exceptions,2
+dsel_xbar_spare,hold_slack_ns,0.013327
+dsel_xbar_spare,period_ns,0.7407
+dsel_xbar_spare,power_mw,116.177
+dsel_xbar_spare,setup_slack_ns,0.022964
+dsel_xbar_spare,synth_cells,20010
+dsel_xbar_spare,timed_endpoints,32196
+dsel_xbar_spare,wire_length_um,325292
 tarifa_dsel,bench_gpixel_per_s,43.202
 tarifa_dsel,bench_latency_cycles,144
 tarifa_dsel,cell_area_um2,2239.71

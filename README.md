@@ -14,6 +14,15 @@ netlists and the same lane layout.
 
 ![Routed top level, revision A](runs/tarifa_dsel_routed.png)
 
+**Status: releases 1.0 and 1.1 are signed off; release 1.2 is built and in sign-off, not yet
+released.** Release 1.2 puts groups of spare cells into every hardened level of both revisions,
+so that a later change can be made in metal alone, with no change of function, port, pin, clock or
+budget (`runs/spares_1_2.rst`; the integration notes, section Spare cells). Each level's spare
+stage (`make spare-lane`, `spare-xbar`, `spare-top`, with `REVISION=b`) starts from its released
+layout in a flow variant of its own: 25 groups of 20 cells in the lane, 23 and 24 in the two
+crossbars, 38 and 34 at the two tops, every logic cell within 25 um of a group in a partition and
+40 um at the top (`make spare-check`). STATUS_1_2
+
 **Status: releases 1.0 and 1.1 are signed off.** Release 1.1 rounds every score to the nearest
 step, ties to even, where 1.0 truncates ("tarifa-dsel specification", section Detectors). It is
 made as a functional ECO on the released layouts: `rtl/`, `model/` and `tb/` stay as released,
@@ -58,6 +67,30 @@ placement (targets 63% and 52%), revision B's crossbar at 55.8% (57% within two 
 channel at most 9.93 um. The RTL is frozen at commit `3907fdb`; tag `v1.0` names `c996aea`, and
 the 1.0 configurations (`signoff/dsel_lane.toml`, `tarifa_dsel.toml`, `tarifa_dsel_b.toml`) still
 sign it off from the same build.
+
+## Release 1.2 by level
+
+Sign-off runs of the working build of `98ae704` (spare stages S1 to S5 of `runs/runs.rst`, equal
+by checksum to CI's clean clone of that commit), each run whole with `--record`, one at a time;
+the last column compares with release 1.1's clean run of `v1.1` (`runs/signoff_clean_1_1.txt`).
+Setup and hold at the slow, typical and fast corners in the func mode.
+
+| level | verdict | setup SS / TT / FF | hold SS / TT / FF | IR drop | port skew | power | spares, frozen figures | against 1.1 |
+|---|---|---|---|---|---|---|---|---|
+| `dsel_lane_spare` | PASS (29; `record` not applicable in a `--record` run) | +14.8 / +134.8 / +161.1 ps | +37.0 / +23.4 / +12.7 ps | 0.73% | 14.6 ps | 107.98 mW | 25 groups, 500 cells added, 0 moved, removed or resized, 25 nets rerouted (the tie nets) | setup SS +14.9 ps; wire 216,472 to 216,951 um; latency unchanged |
+| `dsel_xbar_spare` | PASS (29) | +23.0 / +110.9 / +149.9 ps | +36.6 / +24.8 / +13.3 ps | 0.61% | 12.6 ps | 116.18 mW | 23 groups, 460 added, 0 moved or removed, 23 rerouted | setup SS +25.4 ps; wire 324,924 to 325,292 um |
+| `dsel_xbar_b_spare` | PASS (29) | +25.8 / +111.3 / +152.1 ps | +35.8 / +24.3 / +13.5 ps | 0.65% | 22.8 ps | 115.98 mW | 24 groups, 480 added, 0 moved or removed, 24 rerouted | setup SS +23.1 ps |
+TOP_ROWS
+
+Flat timing before the tops' sign-off (`make spare-flat-timing`, sign-off's own extraction of
+each 1.2 level), both revisions at both corners in both modes, all passing: revision A SS func
+setup +1.8 ps and hold +32.3 ps (1.1: +1.5 and +32.0), SS shift +5760.8 / +34.7, FF func +155.2 /
++12.7, FF shift +5875.8 / +15.3 ps; revision B SS func +2.2 / +29.8 ps (1.1: +1.8 and +29.6), SS
+shift +5737.8 / +35.8, FF func +154.7 / +12.7, FF shift +5868.9 / +13.5 ps. The partitions' mean
+clock latency in their 1.2 views equals 1.1's at every corner, within 0.1 ps over all input
+slews (`make spare-latency`), their abstracts equal 1.1's byte for byte, and the spare checks,
+the spare flops counted apart from the chains and the check's bad inputs are in
+`runs/spares_1_2_checks.txt`.
 
 ## Targets and results, release 1.1
 
@@ -126,23 +159,34 @@ violation or a negative final slack that `signoff/pending` does not list
 (`scripts/check_route.py`, the ECO's last route included), runs `signoff run --early` on each
 placed database, proves revision A's last netlist of each level and the ECO's layout equal to
 their RTL, and holds the placed levels to the floorplan and scan targets
-(`scripts/check_floorplan.tcl`).
+(`scripts/check_floorplan.tcl`). It then runs release 1.2's spare stage on every level of both
+revisions, the tops from their 1.0 layouts (whose DEFs the 1.1 tops keep), the spare check and
+the sign-off command's `frozen` and `placement` checks on each 1.2 level.
 
 Other targets: `make layout` (add `REVISION=b` for revision B), `make flow-LEVEL` (the layout
 flow of one level), `make eco-lane` (release 1.1's lane ECO, after the 1.0 lane), `make eco-top`
 (a revision's 1.1 top, after its 1.0 top), `make eco-layers` and `make eco-picture` (the ECO's
-changed GDS layers and a picture of its new cells), `make pictures` and `make routed-pictures`,
-`make handoff` (the hand-off views of both revisions of release 1.1, with a manifest;
-`HANDOFF_RELEASE=1.0` for 1.0), `make pin-compare` (revision B's top pins against revision A's),
-`make lane-pin-compare` (the lane's abstract of 1.1 against 1.0's), and `make signoff`, which
-builds both revisions' 1.0 layouts from scratch, the lane's ECO and both 1.1 tops, runs the
-sign-off command on release 1.1's levels (`dsel_lane_eco`, `dsel_xbar`, `dsel_xbar_b`,
-`tarifa_dsel_eco`, `tarifa_dsel_b_eco`), and then the project's own checks for each revision
-(scan shift simulation, flat timing, SLVT share and cell count, utilization and channels, summed
-IR drop), the four-state reset check on the patched sources and the pin comparisons.
-`SIGNOFF_RUN_ARGS=--record` renews `runs/signoff.csv` from the run, and
-`SIGNOFF_RUN_ARGS=--release` applies the release bars. `SCRIPTS_RELEASE=1.0` runs the scripts on
-release 1.0 from the same build.
+changed GDS layers and a picture of its new cells), `make spare-lane`, `spare-xbar`, `spare-top`
+and `spare-layout` (release 1.2's spare stages; `REVISION=b` for revision B), `make spare-check`
+and `spare-check-bad` (the spares of each level, and the check failing on a lane without one
+group and without any spare), `make spare-latency` (the partitions' mean clock latency in their
+1.2 views against 1.1's), `make spare-flat-timing` (flat timing of both revisions on sign-off's
+own extraction of the 1.2 levels, before the tops' sign-off), `make spare-layers` and
+`spare-pictures`, `make spare-floorplan-check`, `make pictures` and `make routed-pictures`, `make
+handoff` (the hand-off views of both revisions of release 1.2, with a manifest;
+`HANDOFF_RELEASE=1.1` or `1.0` for the earlier releases), `make pin-compare` (revision B's top
+pins against revision A's), `make spare-abstract-compare` (each partition's 1.2 abstract against
+1.1's), `make lane-pin-compare` (the lane's abstract of 1.1 against 1.0's), and `make signoff`,
+which builds both revisions' 1.0 layouts from scratch, the lane's ECO, both 1.1 tops and every
+1.2 level, compares the partitions' latency with 1.1's, times both revisions flat, runs the
+sign-off command on release 1.2's levels (`dsel_lane_spare`, `dsel_xbar_spare`,
+`dsel_xbar_b_spare`, `tarifa_dsel_spare`, `tarifa_dsel_b_spare`), and then the project's own
+checks for each revision (scan shift simulation, flat timing, SLVT share and cell count,
+utilization and channels, summed IR drop), the four-state reset check on the patched sources,
+the spare checks and the pin and abstract comparisons. `SIGNOFF_RUN_ARGS=--record` renews
+`runs/signoff.csv` from the run, and `SIGNOFF_RUN_ARGS=--release` applies the release bars.
+`SCRIPTS_RELEASE=1.0` or `1.1` runs the scripts on those releases from the same build, whose 1.0
+and 1.1 configurations stay.
 
 CI routes every level of both revisions and the lane's ECO. On a clean clone of `555e0e6` (the
 ECO of record, E7) with an empty HOME, `.ci/run` passed in 1,768 s (29.5 minutes), on a machine
