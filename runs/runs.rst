@@ -124,7 +124,7 @@ S4     2026-12-27  top       GDS, sign-off    +8.7        0           +19.2     
 S5     2026-12-27  top B     GDS, sign-off    +9.2        0           +17.2      tie nets only                   0          --              spares_1_2
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
-S1 to S5 are release 1.2's spare stages of ``98c0e68`` on E7, X16, X17 and the two 1.1 tops, in
+S1 to S5 are release 1.2's spare stages of ``98ae704`` on E7, X16, X17 and the two 1.1 tops, in
 the working build. Their tie nets were routed in a scratch session and spliced in, so the DRC
 column is the router's count there.
 

@@ -143,6 +143,21 @@ tarifa_dsel_b_eco,setup_slack_ns,0.010368
 tarifa_dsel_b_eco,synth_cells,6517
 tarifa_dsel_b_eco,timed_endpoints,15966
 tarifa_dsel_b_eco,wire_length_um,266739
+tarifa_dsel_b_spare,bench_gpixel_per_s,43.202
+tarifa_dsel_b_spare,bench_latency_cycles,144
+tarifa_dsel_b_spare,cell_area_um2,2352.29
+tarifa_dsel_b_spare,core_area_um2,84333.8
+tarifa_dsel_b_spare,die_area_um2,84421.4
+tarifa_dsel_b_spare,excepted_endpoints,350
+tarifa_dsel_b_spare,exceptions,9
+tarifa_dsel_b_spare,hold_slack_ns,0.016081
+tarifa_dsel_b_spare,max_delays_ns,29.4814
+tarifa_dsel_b_spare,period_ns,0.7407
+tarifa_dsel_b_spare,power_mw,564.209
+tarifa_dsel_b_spare,setup_slack_ns,0.010631
+tarifa_dsel_b_spare,synth_cells,6517
+tarifa_dsel_b_spare,timed_endpoints,15966
+tarifa_dsel_b_spare,wire_length_um,267426
 tarifa_dsel_eco,bench_gpixel_per_s,43.202
 tarifa_dsel_eco,bench_latency_cycles,144
 tarifa_dsel_eco,cell_area_um2,2239.71
@@ -158,3 +173,18 @@ tarifa_dsel_eco,setup_slack_ns,0.005864
 tarifa_dsel_eco,synth_cells,6517
 tarifa_dsel_eco,timed_endpoints,15966
 tarifa_dsel_eco,wire_length_um,268519
+tarifa_dsel_spare,bench_gpixel_per_s,43.202
+tarifa_dsel_spare,bench_latency_cycles,144
+tarifa_dsel_spare,cell_area_um2,2336.66
+tarifa_dsel_spare,core_area_um2,86275.8
+tarifa_dsel_spare,die_area_um2,86365.4
+tarifa_dsel_spare,excepted_endpoints,350
+tarifa_dsel_spare,exceptions,9
+tarifa_dsel_spare,hold_slack_ns,0.01791
+tarifa_dsel_spare,max_delays_ns,29.4814
+tarifa_dsel_spare,period_ns,0.7407
+tarifa_dsel_spare,power_mw,564.054
+tarifa_dsel_spare,setup_slack_ns,0.005738
+tarifa_dsel_spare,synth_cells,6517
+tarifa_dsel_spare,timed_endpoints,15966
+tarifa_dsel_spare,wire_length_um,269231
