@@ -163,5 +163,5 @@ level                    verdict                                              ti
 ``dsel_xbar_spare``      SIGNOFF PASS, 29 checks                              1,158
 ``dsel_xbar_b_spare``    SIGNOFF PASS, 29 checks                              1,054
 ``tarifa_dsel_spare``    SIGNOFF PASS, 30 checks (drc on 183 of 912 windows)  2,916
-``tarifa_dsel_b_spare``  TOPB_RECORD                                          TOPB_TIME
+``tarifa_dsel_b_spare``  SIGNOFF PASS, 30 checks (drc on 179 of 893 windows)  2,254
 =======================  ===================================================  =========

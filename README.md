@@ -21,7 +21,22 @@ budget (`runs/spares_1_2.rst`; the integration notes, section Spare cells). Each
 stage (`make spare-lane`, `spare-xbar`, `spare-top`, with `REVISION=b`) starts from its released
 layout in a flow variant of its own: 25 groups of 20 cells in the lane, 23 and 24 in the two
 crossbars, 38 and 34 at the two tops, every logic cell within 25 um of a group in a partition and
-40 um at the top (`make spare-check`). STATUS_1_2
+40 um at the top (`make spare-check`). In the working build of `98ae704`, the sign-off command, run whole on each
+1.2 level one at a time with `--record`, gave SIGNOFF PASS for `dsel_lane_spare`,
+`dsel_xbar_spare`, `dsel_xbar_b_spare`, `tarifa_dsel_spare` and `tarifa_dsel_b_spare`. No start cell
+or wire moved (`frozen` keeps placement, logic, clock tree, pins and every metal and via layer
+with `spare_*` excepted), cells added equal the spares and nets rerouted the tie nets, and setup
+moved by at most 2.4 ps from 1.1's (table below). Flat timing of both revisions passed at both
+corners in both modes before the tops' sign-off (SS func setup +1.8 ps in revision A, +2.2 ps
+in B). CI, with every spare stage, passed on a clean clone in 2,532 s. Open for release 1.2: the
+one uninterrupted `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of the release
+commit, which could not start in this session because the clean run of `v1.1` came first and
+only one whole sign-off runs at a time, the 1.2 hand-off and the tag `v1.2`.
+
+The clean run of release 1.1: `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of
+`v1.1` in a folder of its own, with an empty build folder and nothing else started in that build,
+exited 0 after 11,957 s (3 h 19 min). It gave SIGNOFF PASS with the release bars for all five
+levels of 1.1, and every script passed on both revisions (`runs/signoff_clean_1_1.txt`).
 
 **Status: releases 1.0 and 1.1 are signed off.** Release 1.1 rounds every score to the nearest
 step, ties to even, where 1.0 truncates ("tarifa-dsel specification", section Detectors). It is
@@ -80,7 +95,8 @@ Setup and hold at the slow, typical and fast corners in the func mode.
 | `dsel_lane_spare` | PASS (29; `record` not applicable in a `--record` run) | +14.8 / +134.8 / +161.1 ps | +37.0 / +23.4 / +12.7 ps | 0.73% | 14.6 ps | 107.98 mW | 25 groups, 500 cells added, 0 moved, removed or resized, 25 nets rerouted (the tie nets) | setup SS +14.9 ps; wire 216,472 to 216,951 um; latency unchanged |
 | `dsel_xbar_spare` | PASS (29) | +23.0 / +110.9 / +149.9 ps | +36.6 / +24.8 / +13.3 ps | 0.61% | 12.6 ps | 116.18 mW | 23 groups, 460 added, 0 moved or removed, 23 rerouted | setup SS +25.4 ps; wire 324,924 to 325,292 um |
 | `dsel_xbar_b_spare` | PASS (29) | +25.8 / +111.3 / +152.1 ps | +35.8 / +24.3 / +13.5 ps | 0.65% | 22.8 ps | 115.98 mW | 24 groups, 480 added, 0 moved or removed, 24 rerouted | setup SS +23.1 ps |
-TOP_ROWS
+| `tarifa_dsel_spare` | PASS (30, `levels`, `frozen`, `drc` and `lvs` among them) | +5.7 / +102.4 / +151.3 ps | +33.1 / +24.2 / +17.9 ps | VDD 0.92%, VSS 1.64% | 33.2 ps | 564.05 mW | 38 groups, 760 added, 0 moved, removed or resized, 38 rerouted; no repair | setup SS +5.9 ps, hold FF +18.1 ps, skew 33.0 ps, power 564.04 mW |
+| `tarifa_dsel_b_spare` | PASS (30, `levels`, `frozen`, `drc` and `lvs` among them) | +10.6 / +110.2 / +158.0 ps | +29.8 / +25.9 / +16.1 ps | VDD 0.92%, VSS 1.64% | 27.8 ps | 564.21 mW | 34 groups, 680 added, 0 moved, removed or resized, 34 rerouted; no repair | setup SS +10.4 ps, hold FF +16.1 ps, skew 27.7 ps, power 564.20 mW |
 
 Flat timing before the tops' sign-off (`make spare-flat-timing`, sign-off's own extraction of
 each 1.2 level), both revisions at both corners in both modes, all passing: revision A SS func
@@ -188,7 +204,11 @@ the spare checks and the pin and abstract comparisons. `SIGNOFF_RUN_ARGS=--recor
 `SCRIPTS_RELEASE=1.0` or `1.1` runs the scripts on those releases from the same build, whose 1.0
 and 1.1 configurations stay.
 
-CI routes every level of both revisions and the lane's ECO. On a clean clone of `555e0e6` (the
+CI routes every level of both revisions, the lane's ECO and every 1.2 spare stage. On a clean
+clone of `98ae704` with an empty HOME, `.ci/run` passed in 2,532 s (42 minutes), on a machine that
+ran 1.2 sign-off runs and flat timing at the same time; the five 1.2 layouts it
+built equal the working build's by checksum, the tops built from the 1.0 tops included. Before the
+spare stages, on a clean clone of `555e0e6` (the
 ECO of record, E7) with an empty HOME, `.ci/run` passed in 1,768 s (29.5 minutes), on a machine
 that ran a sign-off of the lane at the same time. The lane's ECO rebuilt there exactly as in the
 working build (2,518 cells from the netlist step, 2,471 gates of the old cones removed, +13.9 ps
@@ -244,6 +264,39 @@ release run of `1136495` and for revision B's top in its run again at `5cc71e1` 
 comparison with 1.0's (`runs/handoff_compare_1_1.txt`); CI with the ECO.
 
 Open: nothing of release 1.1. `signoff/pending` is empty.
+
+Closed for release 1.2 (working build of `98ae704`; records up to the commit that records this):
+the clean run of `v1.1` (above); the spare stage of every level of both revisions, from layouts
+that are never rewritten, with the tie nets routed in a scratch session against the start wiring
+held as special nets and spliced in; the configurations of the five 1.2 levels with their frozen
+tables and goals, and no structure allowance; SIGNOFF PASS of all five levels, each run whole; the partitions' latency equal to 1.1's, their abstracts equal
+to 1.1's byte for byte; flat timing of both revisions before the tops' sign-off; scan shift of
+all 44 chains, SLVT share and cells (spares counted: A 16.2% of 183,210 cells, B 15.7% of
+183,236), utilization and channels, summed IR drop of both revisions (VDD 1.63%, VSS 2.37%), the
+pin comparison of B against A on the 1.2 abstracts, the hand-off of 1.2 (`make handoff`); the spare check and its bad inputs, the
+floorplan check with spare flops counted apart; review rows R26 to R31 in
+`doc/design_review.rst`; CI with the spare stages; the two questions of the review of 1.1 (the
+flat timing figures of +0.2 and +3.4 ps came from lane ECO E6, `runs/scripts_1_1.txt`; the
+ECO's SLVT cells came from setup repair's threshold swaps, `runs/eco_lane_1_1.rst`).
+
+Open for release 1.2: the release run of the release commit (`make signoff
+SIGNOFF_RUN_ARGS=--release` from a clean checkout, which also judges `record` and runs the reset
+check on 1.2), and the tag `v1.2` (`make handoff` of 1.2 ran in the working build; manifests in
+`runs/handoff_manifest_1_2_a.txt` and `_b.txt`). `v1.0` and `v1.1`
+name `c996aea` and `5cc71e1`.
+
+Weaknesses of release 1.2:
+
+* the tops hold 4.2% (A) and 3.8% (B) of their own cells as spares, above the 1 to 2% that the
+  partitions hold, because 40 um of reach along the top's narrow channels needs a group about
+  every 70 um; the worst reach is 39.0 um of 40 at top A;
+* groups in the top's east channel, 3 um wide between the result registers' rows, are spread over
+  up to 34 um, and three of their flops found no site clear of start M2 and were left to the
+  legalizer;
+* the tops' tie nets routed clean only after 37 (A) and 62 (B) attempts of the 80 that the stage
+  allows, so a change of the start layout near a group may need the stage's limits raised;
+* the crossbar's setup margin at the slow corner fell from +25.4 ps to +23.0 ps with the tie
+  wires' coupling (revision B's rose from +23.1 to +25.8 ps).
 
 Weaknesses that stay, with their figures:
 
