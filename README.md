@@ -14,7 +14,7 @@ netlists and the same lane layout.
 
 ![Routed top level, revision A](runs/tarifa_dsel_routed.png)
 
-**Status: releases 1.0 and 1.1 are signed off; release 1.2 is built and in sign-off, not yet
+**Status: releases 1.0 and 1.1 are signed off; release 1.2 is signed off level by level, not yet
 released.** Release 1.2 puts groups of spare cells into every hardened level of both revisions,
 so that a later change can be made in metal alone, with no change of function, port, pin, clock or
 budget (`runs/spares_1_2.rst`; the integration notes, section Spare cells). Each level's spare
@@ -31,14 +31,14 @@ corners in both modes before the tops' sign-off (SS func setup +1.8 ps in revisi
 in B). CI, with every spare stage, passed on a clean clone in 2,532 s. Open for release 1.2: the
 one uninterrupted `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of the release
 commit, which could not start in this session because the clean run of `v1.1` came first and
-only one whole sign-off runs at a time, the 1.2 hand-off and the tag `v1.2`.
+only one whole sign-off runs at a time, and the tag `v1.2`.
 
 The clean run of release 1.1: `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of
 `v1.1` in a folder of its own, with an empty build folder and nothing else started in that build,
 exited 0 after 11,957 s (3 h 19 min). It gave SIGNOFF PASS with the release bars for all five
 levels of 1.1, and every script passed on both revisions (`runs/signoff_clean_1_1.txt`).
 
-**Status: releases 1.0 and 1.1 are signed off.** Release 1.1 rounds every score to the nearest
+**Release 1.1** rounds every score to the nearest
 step, ties to even, where 1.0 truncates ("tarifa-dsel specification", section Detectors). It is
 made as a functional ECO on the released layouts: `rtl/`, `model/` and `tb/` stay as released,
 `make eco-sources` applies the patches in `eco/` to a copy, `make eco-lane` changes the rebuilt
