@@ -273,15 +273,15 @@ tables and goals, and no structure allowance; SIGNOFF PASS of all five levels, e
 to 1.1's byte for byte; flat timing of both revisions before the tops' sign-off; scan shift of
 all 44 chains, SLVT share and cells (spares counted: A 16.2% of 183,210 cells, B 15.7% of
 183,236), utilization and channels, summed IR drop of both revisions (VDD 1.63%, VSS 2.37%), the
-pin comparison of B against A on the 1.2 abstracts, the hand-off of 1.2 (`make handoff`); the spare check and its bad inputs, the
+pin comparison of B against A on the 1.2 abstracts, the reset check, the hand-off of 1.2 (`make
+handoff`); the spare check and its bad inputs, the
 floorplan check with spare flops counted apart; review rows R26 to R31 in
 `doc/design_review.rst`; CI with the spare stages; the two questions of the review of 1.1 (the
 flat timing figures of +0.2 and +3.4 ps came from lane ECO E6, `runs/scripts_1_1.txt`; the
 ECO's SLVT cells came from setup repair's threshold swaps, `runs/eco_lane_1_1.rst`).
 
 Open for release 1.2: the release run of the release commit (`make signoff
-SIGNOFF_RUN_ARGS=--release` from a clean checkout, which also judges `record` and runs the reset
-check on 1.2), and the tag `v1.2` (`make handoff` of 1.2 ran in the working build; manifests in
+SIGNOFF_RUN_ARGS=--release` from a clean checkout, which also judges `record`), and the tag `v1.2` (`make handoff` of 1.2 ran in the working build; manifests in
 `runs/handoff_manifest_1_2_a.txt` and `_b.txt`). `v1.0` and `v1.1`
 name `c996aea` and `5cc71e1`.
 
