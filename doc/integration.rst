@@ -264,9 +264,9 @@ needs the other to end first.
      - Clears every pipeline, counter, flag, staged and active table, the row buffers and the
        credit state. Pixel and reference words that arrive during it are dropped and results
        stop. The map keeps its contents, and its tile row 0 is read again after the reset.
-       Register requests to occupied addresses wait and are performed after it, and an access
-       already acknowledged stays acknowledged. After it, pixel words are ignored until one
-       carries ``pix_swath``.
+       Register requests inside the four ranges (top, map, lanes, crossbar) wait and are
+       performed after it, and an access already acknowledged stays acknowledged. After it,
+       pixel words are ignored until one carries ``pix_swath``.
      - 16 ``clk`` cycles
    * - ``host_rst_n``
      - Holds ``cfg_ack`` low at once and takes no request. A request that the core has not begun
@@ -301,9 +301,10 @@ while ``cfg_ack`` is high. The host then drops ``cfg_req`` and waits for ``cfg_a
 before the next request.
 
 With the core free, ``cfg_ack`` rises four ``host_clk`` cycles after ``cfg_req`` and falls four
-cycles after ``cfg_req`` falls. A partition write held after a swath marker waits up to 160
-``clk`` cycles (about 12 ``host_clk`` cycles), a map access up to 40 ``clk`` cycles, and a
-register access the whole of a core reset, so the host's time-out must allow for a core reset.
+cycles after ``cfg_req`` falls. A partition write waits until 160 ``clk`` cycles after the last
+swath marker, so back-to-back swaths of up to five lines hold it while they last. A map access
+waits up to 40 ``clk`` cycles, and a register access the whole of a core reset. The host's
+time-out must allow for a core reset and for a run of short swaths.
 
 Test
 ----
@@ -467,5 +468,10 @@ Estimated and unchecked
   and, in the section on release 1.1, from the release run of ``1136495``; the outline table's
   figures are the flow's settings.
 * Not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop,
-  clock slew (no limit is set) and antennas (ASAP7 has no antenna rules).
+  clock slew (no limit is set), antennas (ASAP7 has no antenna rules) and crosstalk. No step
+  computes crosstalk delta delay or noise, so sign-off and flat timing use the extracted
+  parasitics without them. The top is routed with the router's crosstalk repair off on the nets
+  into and over the partitions ("Floorplan notes", section Changes for routing). Flat timing at
+  the slow corner in the func mode meets setup by +1.8 ps in revision A and +2.2 ps in
+  revision B in release 1.2 (working build of ``98ae704``).
 * A mirrored or rotated placement of the block is not checked.

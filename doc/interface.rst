@@ -54,9 +54,10 @@ included, at other times:
 
 Once both resets have ended, no output but ``scan_out`` is unknown.
 ``cfg_rdata`` holds the data of the last access, which is unknown only after a
-read of a map entry never written since power-up. ``test_mode`` reaches the
-partitions' pins but drives no logic in this revision. ``scan_out`` is tied to
-0 in the RTL and carries the last flop of each chain in the layout.
+read of a map entry never written since power-up. ``host_rst_n`` clears it to
+0. ``test_mode`` reaches the partitions' pins but drives no logic in this
+revision. ``scan_out`` is tied to 0 in the RTL and carries the last flop of
+each chain in the layout.
 
 Pixel and result streams
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,12 +111,14 @@ A four-phase handshake on ``host_clk``:
 With ``clk`` at 1.35 GHz and the core free, ``cfg_ack`` rises four
 ``host_clk`` cycles after ``cfg_req`` rises and falls four cycles after
 ``cfg_req`` falls, so a whole access takes about eight. The acknowledge comes
-later while a partition write is held after a swath marker (up to
-``SWITCH_HOLD`` core cycles) or a map access waits for the prefetch (up to 40
-core cycles), and an access to a register waits for the whole of a core
-reset. After a write, ``cfg_rdata`` reads 0. Addresses that no register
-occupies read as 0 and ignore writes, and they are acknowledged at once, also
-during a core reset.
+later while a partition write is held after a swath marker (until
+``SWITCH_HOLD`` core cycles after the last marker, so back-to-back swaths of up
+to five lines hold it while they last) or a map access waits for the prefetch
+(up to 40 core cycles), and an access to a register waits for the whole of a
+core reset. After a write, ``cfg_rdata`` reads 0. Addresses that no register
+occupies read as 0 and ignore writes. Outside the four ranges given under
+Registers they are acknowledged at once, also during a core reset; inside a
+range they wait as its registers do.
 
 Reset cases
 ~~~~~~~~~~~
@@ -124,7 +127,7 @@ Reset cases
 case                                outcome
 ==================================  ==========================================================================
 ``rst_n`` low                       pixel and reference words dropped; no credit; results stop; requests
-                                    to occupied addresses are held until the reset ends, then performed
+                                    inside the four ranges are held until the reset ends, then performed
 ``rst_n`` low during an access      not yet performed: performed after the reset, then acknowledged;
                                     already acknowledged: stays acknowledged with its read data until
                                     ``cfg_req`` falls; a register it wrote is cleared, a map entry is kept
@@ -134,7 +137,10 @@ case                                outcome
 first cycle after ``rst_n`` ends    a register request is performed; pixel words are ignored until a word
                                     with ``pix_swath``; the credit grant starts (see Reference stream and
                                     credits)
-first cycle after ``host_rst_n``    a request raised in that cycle is taken and acknowledged
+first cycle after ``host_rst_n``    a request raised in that cycle is taken once ``host_rst_n`` has passed
+                                    its two-flop synchronizer, at the third ``host_clk`` edge after the rise
+                                    (the fourth if the rise comes too close to the first edge), and is
+                                    acknowledged up to two cycles later than the usual four
 both low                            both sets of effects; neither needs the other to end first
 ==================================  ==========================================================================
 
@@ -224,9 +230,9 @@ carries one access at a time.
 
    * - requests
      - outcome
-   * - A partition write and a swath marker at the top's pins in the same
-       cycle, or a partition write in the ``SWITCH_HOLD`` cycles after a
-       marker
+   * - A partition write (any write inside the lanes' or the crossbar's
+       range) and a swath marker at the top's pins in the same cycle, or a
+       partition write in the ``SWITCH_HOLD`` cycles after a marker
      - The write waits until ``SWITCH_HOLD`` cycles have passed after the
        marker's cycle, and applies from the marker after that. A further
        marker inside the hold starts it again.

@@ -64,8 +64,9 @@ checked against it. A stream error (sticky ``ERROR.stream``) is
 flagged when ``pix_valid`` falls inside a line, when a line starts with a word
 that lacks ``pix_line``, when ``pix_line`` arrives before 32 words of the line
 have passed, or when a new line starts after one or more idle cycles without
-``pix_swath``. A swath longer than 1024 lines sets ``ERROR.too_long``; its
-further lines keep the regions of tile row 127.
+``pix_swath``. A swath longer than 1024 lines sets ``ERROR.too_long`` at the
+start of every line after line 1023. Its further lines keep the regions of tile
+row 127 as fetched for line 1016, and a later map write does not reach them.
 
 After a core reset the top ignores every pixel word until one arrives with
 ``pix_swath``. The rest of a swath that a core reset interrupted therefore
@@ -297,11 +298,14 @@ Alignment buffer
   reference word serves a live word if it reaches the lane's pins at least two
   cycles before the live word does; both streams pass one top register, so
   the same holds at the top's pins.
-  A live word that marks a line and a reference word that does not, or the
-  reverse, sets the lane's ``ref_misaligned`` flag, and the die-to-die result
-  of that word is invalid. When the buffer is empty, the live word's result is
-  invalid and the lane owes a word: the next arriving reference word is
-  dropped and returns its credit, so later words stay aligned.
+  A live word that carries ``pix_line``, as received, and a reference word
+  that does not carry ``ref_line``, or the reverse, sets the lane's
+  ``ref_misaligned`` flag, and the die-to-die result of that word is invalid.
+  When the buffer is empty, the live word's result is invalid and the lane
+  owes a word: the next arriving reference word is dropped and returns its
+  credit, so later words stay aligned. Die-to-die scores that need the missing
+  word's reference (pixel 0 of the next word, and on the next line the same
+  word and pixel 0 of the word after it) are not defined.
 
 Previous reference line
   32 words of 138 bits (three ``fakeregfile_32x46``), written with each
@@ -461,37 +465,38 @@ Floorplan
 ---------
 
 The outline is an L. The host interface takes the north-east corner, a third
-of the width and 40% of the height. Figures marked as estimates are redone
-from the first synthesis.
+of the width and 40% of the height, and the block has no rows, cells, pins or
+wires there.
 
 * The four lanes are horizontal strips over the west two-thirds, ``u_lane0``
   at the north, one hardened layout placed without mirroring. Each takes its
-  band from the west edge; results leave at its east end.
-* The lower arm's east third holds, west to east, the map standing upright
-  under the notch's south-west corner, a channel, the crossbar and the output
-  channel. The crossbar's east edge lies 5 um inside the die's east edge.
-* A vertical channel of 12 um runs the full height between the lanes' east
-  ends and the east third. Lane results come down it and cross the map on M5
-  and M6, which the map leaves free.
-* The map control, ECC and prefetch sit beside the map. The ``host_clk`` logic
-  sits at the north end of the vertical channel, next to the north pins.
-* Channels: 6 um along the west edge, 5 um along the south edge, 12 um
-  vertical, 8 um between map and crossbar, 5 um along the crossbar's east edge,
-  about 5 um between lanes. No channel is wider than 12 um.
+  band from the west edge, and results leave at its east end.
+* The map stands upright beside the lanes' east ends, its east edge against
+  the notch's west edge. The map control, ECC and prefetch sit in the channel
+  between the lanes and the map, and the ``host_clk`` logic in that channel
+  and over the map, next to the north pins.
+* The lower arm under the notch holds the crossbar alone, with the output
+  buffers along its east edge. The crossbar's east edge lies 3.15 um inside
+  the die's, so that its supply point falls on the same phase of the top's M7
+  straps as the lanes'.
+* Lane results come down beside and over the map on M5 and M7 and cross it
+  eastward on M6 below the notch.
+* Channels run along the west, south and north edges, between the lanes, on
+  both sides of the map, over the map and along the crossbar's east edge. No
+  channel is wider than 12 um.
 * Pins: pixels west, each band at the height of its lane; references south,
   under the lanes; results on the lower arm's east edge; register port,
   clocks, resets and test ports north over the west two-thirds. No pin sits on
   the notch's edges or on the south edge east of the lanes.
 
-The die width ``W`` and height ``H`` follow from two equations. West
-two-thirds: ``H = 4 * h_lane + 3 * 5 + 5 + 5`` and
-``2W/3 = 6 + w_lane + 12``, with each lane's core sized for 63% utilization.
-East third: ``W/3 = 20.33 + 8 + w_xbar + 5`` beside the map (the vertical
-channel is counted once, in the west two-thirds), with the crossbar spanning
-the lower arm, ``0.6 H - 5`` tall, and its core sized for 52%. The lower arm
-must hold the map above the south channel, so ``H`` is at least 286 um. The
-solution from the first synthesis is recorded in the floorplan notes
-(section Outline equations).
+The map's height and the channels under and over it set the die's height of
+180 um, which the four lanes and the channels between them fill. The
+crossbar, as tall as the lower arm less the south channel, sets the die's
+width through its area, and the lanes take the width that is left. Each
+lane's core is sized for 63% utilization and the crossbar's for 52%. The
+equations and their solution are in the floorplan notes (section Outline
+equations), the channels' widths in the same notes (section Channels), and the
+built outline's coordinates in the integration notes (section Outline).
 
 Layers and power
   Partitions route signals and supplies on M1 to M6 and expose supply pins on

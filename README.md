@@ -314,5 +314,9 @@ Weaknesses that stay, with their figures:
   1.1: lane 36 of 116, crossbar 36 of 165, top 183 of 912; revision B crossbar 36 of 154, top
   179 of 893; the same counts as 1.0's); for the ECO'd lane, two more draws (`--seed 2` and `3`, 36 windows each) passed too, in the working build. A mirrored or rotated placement of
   the block is not checked;
-* not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop
-  and clock slew (see `doc/integration.rst`, section "Estimated and unchecked").
+* not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop,
+  clock slew and crosstalk. No step computes crosstalk delta delay or noise, and the top is routed
+  with the router's crosstalk repair off on the nets into and over the partitions
+  (`tools/noise.tcl`). Flat timing at the slow corner in the func mode meets setup by +1.8 ps
+  (revision A) and +2.2 ps (revision B) in release 1.2 (see the integration notes, section
+  "Estimated and unchecked").
