@@ -27,12 +27,22 @@ RTL_dsel_lane_eco = $(addprefix build/eco/src/,$(RTL_dsel_lane))
 RESETS_dsel_lane_eco := rst_n
 TOP_dsel_lane_eco := dsel_lane
 SOURCES_dsel_lane_eco := build/eco/src/inputs.sha256
+
+# Release 1.3's top is synthesized from its own patched copy (make stream-sources), as the
+# reference against which its metal-only ECO is proved.
+SYNTH_LEVELS += tarifa_dsel_stream
+RTL_tarifa_dsel_stream = $(addprefix build/stream/src/,$(RTL_tarifa_dsel))
+TOP_tarifa_dsel_stream := tarifa_dsel
+SOURCES_tarifa_dsel_stream := build/stream/src/inputs.sha256
 synth_top = $(or $(TOP_$(1)),$(1))
 
 # The top sees its partitions as black boxes, declared from their RTL ports alone.
 BLACKBOXES_tarifa_dsel := dsel_lane dsel_xbar
 BOXED_tarifa_dsel := rtl/dsel_lane.sv rtl/dsel_xbar.sv
 BOXES_tarifa_dsel := $(SYNTH_BUILD)/tarifa_dsel/boxes.sv
+BLACKBOXES_tarifa_dsel_stream := $(BLACKBOXES_tarifa_dsel)
+BOXED_tarifa_dsel_stream := $(BOXED_tarifa_dsel)
+BOXES_tarifa_dsel_stream := $(SYNTH_BUILD)/tarifa_dsel_stream/boxes.sv
 
 # LIBRARIES
 # Slow corner. The flops are LVT, and SLVT is taken only where a path needs it.
@@ -270,3 +280,24 @@ bench-sim:
 	  echo "bench-sim: $$args: $${last:-no verdict}"; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done < $(BENCH_BUILD)/plusargs.txt; exit $$failed
+
+# RELEASE 1.3 TEST BEFORE THE MEND
+# Release 1.3's test of a swath marker word without pix_line, run on the RTL that releases 1.1 and
+# 1.2 share, with release 1.3's model and testbench. The test must fail there.
+STREAM_BEFORE_BUILD ?= build/stream/test_before
+.PHONY: stream-test-before
+stream-test-before: stream-sources
+	@mkdir -p $(STREAM_BEFORE_BUILD)
+	@python3 -c "import json; d = json.load(open('designs/tarifa_dsel_stream.json')); \
+	  print('\n'.join([f.replace('build/stream/src/rtl/', 'build/eco/src/rtl/') for f in d['files']] \
+	  + ['$(ASAP7)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v'] + d['bench']['files']))" > $(STREAM_BEFORE_BUILD)/files.f
+	@printf '%s\n' $(wildcard macros/*.sv) >> $(STREAM_BEFORE_BUILD)/files.f
+	@status=0; $(POPPY) sim -f $(STREAM_BEFORE_BUILD)/files.f --top tarifa_dsel_tb --seed 1 -nospecify +test=marker_line +seed=13 \
+	  +period_ns=0.7407 > $(STREAM_BEFORE_BUILD)/sim.log 2>&1 || status=$$?; \
+	grep -E '^ERROR|^BENCH' $(STREAM_BEFORE_BUILD)/sim.log; \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $(STREAM_BEFORE_BUILD)/sim.log \
+	  && grep -q 'without pix_line, stream not set' $(STREAM_BEFORE_BUILD)/sim.log; then \
+	  echo "stream-test-before: the test fails on the RTL of releases 1.1 and 1.2, as it must"; \
+	else \
+	  echo "stream-test-before: the test did not fail on the RTL of releases 1.1 and 1.2 (exit $$status)"; exit 1; \
+	fi
