@@ -31,13 +31,13 @@ LEVEL_LEFS = $(PLATFORM_LEFS) $(if $(filter tarifa_dsel,$(1)),$(foreach part,$(P
 # The function checks and the layout run side by side, each on about half of the machine. Each
 # branch takes its steps one at a time, so that the layout stays on its 8 threads.
 .PHONY: ci-function ci-layout
-# The copy of the sources for release 1.1 is made first, since both branches read it.
+# The copies of the sources for releases 1.1 and 1.3 are made first, since both branches read them.
 ci:
-	$(MAKE) eco-sources
+	$(MAKE) eco-sources stream-sources
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 bench bench-eco coverage mutants reset-check bench-sim
+	$(MAKE) -j1 bench bench-eco bench-stream stream-test-before coverage mutants reset-check bench-sim
 
 # Every level of both revisions is routed to GDS, and the checks on the placed levels then read
 # the databases that layout left behind. Revision B's netlists are revision A's, so only revision
@@ -45,14 +45,15 @@ ci-function:
 # so it runs beside revision A's top, and its layout is proved equal to the patched RTL; the
 # spare stages of the lane and the crossbar follow it there. CI builds no 1.1 top, so each
 # revision's 1.2 top starts from its 1.0 top, whose DEF the 1.1 top keeps; revision A's runs
-# beside revision B's layout.
-.PHONY: ci-layout-a ci-layout-b ci-eco eco-route-check ci-spare
+# beside revision B's layout. Each revision's 1.3 top follows its 1.2 top.
+.PHONY: ci-layout-a ci-layout-b ci-eco eco-route-check ci-spare ci-stream
 CI_SPARE := SPARE_TOP_START=base SPARE_TOP_PREREQUISITES= SPARE_LANE_PREREQUISITES= SPARE_XBAR_PREREQUISITES=
 ci-layout:
 	$(MAKE) -j1 views-dsel_lane views-dsel_xbar
 	$(MAKE) -j2 ci-layout-a ci-eco
 	$(MAKE) -j2 ci-spare ci-layout-b
 	$(MAKE) -j1 ci-spare REVISION=b
+	$(MAKE) -j1 ci-stream
 
 ci-layout-a:
 	$(MAKE) -j1 layout route-check early equivalence floorplan-check PLACED_BY=layout
@@ -67,6 +68,11 @@ ci-eco:
 
 ci-spare:
 	$(MAKE) -j1 spare-xbar spare-top spare-check spare-frozen $(CI_SPARE)
+
+ci-stream:
+	$(MAKE) -j1 stream-top STREAM_TOP_PREREQUISITES=
+	$(MAKE) -j1 stream-top STREAM_TOP_PREREQUISITES= REVISION=b
+	$(MAKE) -j1 stream-frozen
 
 eco-route-check:
 	python3 scripts/check_route.py --reports build/flow/dsel_lane/reports/asap7/dsel_lane/eco --drc-report 6_eco_final_drc.rpt \
@@ -179,30 +185,32 @@ $(foreach part,$(PARTITIONS),views-$(part)): views-%:
 # that a top finds their runs, and the project's own checks follow for each revision. A verdict
 # does not stop the others, and the target fails if any of them failed.
 SIGNOFF_CONFIGS := signoff/dsel_lane_spare.toml signoff/dsel_xbar_spare.toml signoff/dsel_xbar_b_spare.toml \
-  signoff/tarifa_dsel_spare.toml signoff/tarifa_dsel_b_spare.toml
+  signoff/tarifa_dsel_stream.toml signoff/tarifa_dsel_b_stream.toml
 # SIGNOFF_RUN_ARGS goes to every sign-off run: --record renews runs/signoff.csv from the run's
 # figures (commit the file afterwards), --release applies the release bars.
 SIGNOFF_RUN_ARGS ?=
 
-# Release 1.2 is signed off: the 1.0 layouts of both revisions are built, then the lane's ECO and
-# each revision's 1.1 top on it, then every level's spare stage. The partitions' latency is
-# compared with 1.1's and both revisions are timed flat before the tops are signed off. The 1.0
-# and 1.1 configurations stay, so that both can still be signed off from the same build.
+# Release 1.3 is signed off: the 1.0 layouts of both revisions are built, then the lane's ECO and
+# each revision's 1.1 top on it, every level's 1.2 spare stage and each revision's 1.3 top. The
+# partitions are release 1.2's. Their latency is compared with 1.1's and both revisions are timed
+# flat before the tops are signed off. The 1.0, 1.1 and 1.2 configurations stay, so that each can
+# still be signed off from the same build.
 signoff:
 	$(MAKE) layout
 	$(MAKE) layout REVISION=b
 	$(MAKE) eco-top
 	$(MAKE) eco-top REVISION=b
 	$(MAKE) spare-layout
+	$(MAKE) stream-layout
 	$(MAKE) spare-latency
 	@failed=0; \
-	$(MAKE) -k spare-flat-timing || failed=1; \
+	$(MAKE) -k pre-signoff-flat-timing || failed=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run $$config $(SIGNOFF_RUN_ARGS) || failed=1; \
 	done; \
-	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.2 || failed=1; \
-	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.2 REVISION=b || failed=1; \
-	$(MAKE) -k reset-check RESET_SOURCES=$(ECO_SOURCES)/ || failed=1; \
+	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.3 || failed=1; \
+	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.3 REVISION=b || failed=1; \
+	$(MAKE) -k reset-check RESET_SOURCES=$(STREAM_SOURCES)/ || failed=1; \
 	$(MAKE) -k spare-check spare-check-bad spare-floorplan-check || failed=1; \
 	$(MAKE) -k spare-check spare-floorplan-check REVISION=b || failed=1; \
 	$(MAKE) -k pin-compare pin-compare-bad spare-abstract-compare top-layout-compare || failed=1; \
@@ -210,11 +218,12 @@ signoff:
 	exit $$failed
 
 # FLAT TIMING BEFORE THE TOPS' SIGN-OFF
-# Sign-off's own export and extraction of each 1.2 level, in a folder of their own, give the flat
-# timing of both revisions before the whole runs.
+# Sign-off's own export and extraction of each level that make signoff signs off, in a folder of
+# their own, give the flat timing of both revisions before the whole runs.
 PRE_SIGNOFF_VIEWS := build/signoff-pre
-.PHONY: spare-flat-timing
-spare-flat-timing:
+PRE_SIGNOFF_RELEASE := 1.3
+.PHONY: pre-signoff-flat-timing
+pre-signoff-flat-timing:
 	@mkdir -p $(PRE_SIGNOFF_VIEWS)
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
@@ -222,8 +231,10 @@ spare-flat-timing:
 	    || { tail -5 $(PRE_SIGNOFF_VIEWS)/$$name.log; exit 1; }; \
 	done
 	@failed=0; \
-	$(MAKE) flat-timing SCRIPTS_RELEASE=1.2 SCRIPTS_VIEWS=$(PRE_SIGNOFF_VIEWS) SCRIPTS_OUT=build/signoff-scripts/before_1.2/revision_a || failed=1; \
-	$(MAKE) flat-timing SCRIPTS_RELEASE=1.2 SCRIPTS_VIEWS=$(PRE_SIGNOFF_VIEWS) SCRIPTS_OUT=build/signoff-scripts/before_1.2/revision_b REVISION=b || failed=1; \
+	$(MAKE) flat-timing SCRIPTS_RELEASE=$(PRE_SIGNOFF_RELEASE) SCRIPTS_VIEWS=$(PRE_SIGNOFF_VIEWS) \
+	  SCRIPTS_OUT=build/signoff-scripts/before_$(PRE_SIGNOFF_RELEASE)/revision_a || failed=1; \
+	$(MAKE) flat-timing SCRIPTS_RELEASE=$(PRE_SIGNOFF_RELEASE) SCRIPTS_VIEWS=$(PRE_SIGNOFF_VIEWS) \
+	  SCRIPTS_OUT=build/signoff-scripts/before_$(PRE_SIGNOFF_RELEASE)/revision_b REVISION=b || failed=1; \
 	exit $$failed
 
 # SIGN-OFF SCRIPTS
@@ -231,9 +242,9 @@ spare-flat-timing:
 # placed-views and then signoff-scripts with SCRIPTS_RELEASE=1.0 SCRIPTS_STAGE=3_place
 # SCRIPTS_VIEWS=$(PLACED_VIEWS) SCRIPTS_CLOCKS=ideal; ir-sum then fails, since only a sign-off run
 # measures the drop.
-# SCRIPTS_RELEASE=1.0 or 1.1 checks those releases from the same build, and the placed levels have
-# only 1.0.
-SCRIPTS_RELEASE ?= 1.2
+# SCRIPTS_RELEASE=1.0, 1.1 or 1.2 checks those releases from the same build, and the placed levels
+# have only 1.0.
+SCRIPTS_RELEASE ?= 1.3
 SCRIPTS_OUT ?= build/signoff-scripts/release_$(SCRIPTS_RELEASE)/revision_$(REVISION)
 SCRIPTS_STAGE ?= 6_final
 SCRIPTS_VIEWS ?= build/signoff
@@ -547,3 +558,4 @@ spare-frozen:
 
 include handoff.mk
 include spare_checks.mk
+include stream.mk

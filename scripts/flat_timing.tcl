@@ -28,23 +28,27 @@ if {$revision eq "b"} {
 
 # RELEASE
 # Release 1.1 has the lane's ECO and each revision's top timed with it, in runs of their own.
-# Release 1.2 has runs of every level with its spare groups.
+# Release 1.2 has runs of every level with its spare groups, and release 1.3 runs of each
+# revision's top after its metal-only ECO.
 set release 1.1
 if {[info exists ::env(FLAT_RELEASE)]} {
   set release $::env(FLAT_RELEASE)
 }
-if {$release ni {1.0 1.1 1.2}} {
-  puts "FAIL flat timing: FLAT_RELEASE '$release', not 1.0, 1.1 or 1.2"
+if {$release ni {1.0 1.1 1.2 1.3}} {
+  puts "FAIL flat timing: FLAT_RELEASE '$release', not 1.0, 1.1, 1.2 or 1.3"
   exit 1
 }
 if {$release eq "1.1"} {
   dict set runs dsel_lane dsel_lane_eco
   dict set runs tarifa_dsel [dict get $runs tarifa_dsel]_eco
 }
-if {$release eq "1.2"} {
+if {$release in {1.2 1.3}} {
   foreach level [dict keys $runs] {
     dict set runs $level [dict get $runs $level]_spare
   }
+}
+if {$release eq "1.3"} {
+  dict set runs tarifa_dsel [string map {_spare _stream} [dict get $runs tarifa_dsel]]
 }
 set label "release $release revision [string toupper $revision] $corner $mode"
 

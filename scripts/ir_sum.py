@@ -27,8 +27,11 @@ def signoff_folder(level):
     if arguments.release == "1.1" and level in RELEASE_1_1_RUNS:
         run = RELEASE_1_1_RUNS[level].format(run=run)
     # release 1.2 has runs of every level with its spare groups
-    if arguments.release == "1.2":
+    if arguments.release in ("1.2", "1.3"):
         run += "_spare"
+    # release 1.3 has runs of each revision's top after its metal-only ECO
+    if arguments.release == "1.3" and level == "tarifa_dsel":
+        run = run.replace("_spare", "_stream")
     try:
         return arguments.signoff.format(level=level, run=run)
     except (KeyError, IndexError, ValueError) as error:
@@ -38,7 +41,7 @@ def signoff_folder(level):
 parser = argparse.ArgumentParser()
 parser.add_argument("--revision", choices=["a", "b"], default="a")
 parser.add_argument("--signoff", default="build/signoff/{run}")
-parser.add_argument("--release", choices=["1.0", "1.1", "1.2"], default="1.1")
+parser.add_argument("--release", choices=["1.0", "1.1", "1.2", "1.3"], default="1.1")
 arguments = parser.parse_args()
 revision = f"release {arguments.release} revision {arguments.revision.upper()}"
 os.chdir(ROOT)

@@ -29,8 +29,11 @@ def results_folder(level):
     if arguments.release == "1.1" and level in RELEASE_1_1_LEVELS:
         variant = "eco" if variant == "base" else variant + "_eco"
     # release 1.2 adds spare groups to every level
-    if arguments.release == "1.2":
+    if arguments.release in ("1.2", "1.3"):
         variant = "spare" if variant == "base" else variant + "_spare"
+    # release 1.3 changes each revision's 1.2 top in metal alone
+    if arguments.release == "1.3" and level == "tarifa_dsel":
+        variant = variant.replace("spare", "stream")
     try:
         return arguments.results.format(level=level, variant=variant)
     except (KeyError, IndexError, ValueError) as error:
@@ -83,7 +86,7 @@ def polygon_area(points):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--revision", choices=["a", "b"], default="a")
-parser.add_argument("--release", choices=["1.0", "1.1", "1.2"], default="1.1")
+parser.add_argument("--release", choices=["1.0", "1.1", "1.2", "1.3"], default="1.1")
 parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/{variant}")
 parser.add_argument("--stage", default="6_final")
 arguments = parser.parse_args()

@@ -41,8 +41,11 @@ def variant(level):
     if arguments.release == "1.1" and level in RELEASE_1_1_LEVELS:
         name = "eco" if name == "base" else name + "_eco"
     # release 1.2 adds spare groups to every level, whose flops are on no chain
-    if arguments.release == "1.2":
+    if arguments.release in ("1.2", "1.3"):
         name = "spare" if name == "base" else name + "_spare"
+    # release 1.3 changes each revision's 1.2 top in metal alone
+    if arguments.release == "1.3" and level == "tarifa_dsel":
+        name = name.replace("spare", "stream")
     return name
 
 
@@ -57,7 +60,7 @@ def run(command, log, cwd=None, env=None):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--revision", choices=["a", "b"], default="a")
-parser.add_argument("--release", choices=["1.0", "1.1", "1.2"], default="1.1")
+parser.add_argument("--release", choices=["1.0", "1.1", "1.2", "1.3"], default="1.1")
 parser.add_argument("--results", default="build/flow/{level}/results/asap7/{level}/{variant}")
 parser.add_argument("--stage", default="6_final")
 parser.add_argument("--out")
