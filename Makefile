@@ -211,6 +211,7 @@ signoff:
 	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.3 || failed=1; \
 	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.3 REVISION=b || failed=1; \
 	$(MAKE) -k reset-check RESET_SOURCES=$(STREAM_SOURCES)/ || failed=1; \
+	$(MAKE) -k stream-test-before || failed=1; \
 	$(MAKE) -k spare-check spare-check-bad spare-floorplan-check || failed=1; \
 	$(MAKE) -k spare-check spare-floorplan-check REVISION=b || failed=1; \
 	$(MAKE) -k pin-compare pin-compare-bad spare-abstract-compare top-layout-compare || failed=1; \

@@ -2,7 +2,7 @@
 # Each level of a revision is gathered into build/handoff/REVISION/LEVEL from its layout results,
 # and no layout is built. The partitions' abstracts and timing views come from their results. The
 # top's own are written here, one corner a session, through the flow's run target.
-HANDOFF_DIR ?= build/handoff$(if $(filter 1.2,$(HANDOFF_RELEASE)),/release_1.2)
+HANDOFF_DIR ?= build/handoff$(if $(filter 1.2 1.3,$(HANDOFF_RELEASE)),/release_$(HANDOFF_RELEASE))
 HANDOFF_CORES ?= 4
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
@@ -16,10 +16,10 @@ VARIANT_revision_a := base
 VARIANT_revision_b := revision_b
 VARIANT_revision_b_dsel_lane := base
 
-# Release 1.2 is handed off by default. HANDOFF_RELEASE=1.1 hands off the lane's ECO and each
-# revision's top on it, with the crossbars of 1.0, and HANDOFF_RELEASE=1.0 release 1.0, from the
-# same build.
-HANDOFF_RELEASE ?= 1.2
+# Release 1.3 is handed off by default. HANDOFF_RELEASE=1.1 hands off the lane's ECO and each
+# revision's top on it, with the crossbars of 1.0, and HANDOFF_RELEASE=1.0 or 1.2 those releases,
+# from the same build.
+HANDOFF_RELEASE ?= 1.3
 ifeq ($(HANDOFF_RELEASE),1.1)
 VARIANT_revision_a := eco
 VARIANT_revision_a_dsel_xbar := base
@@ -34,6 +34,17 @@ endif
 ifeq ($(HANDOFF_RELEASE),1.2)
 VARIANT_revision_a := spare
 VARIANT_revision_b := revision_b_spare
+VARIANT_revision_b_dsel_lane := spare
+HANDOFF_FLOW_ARGS = LANE_VARIANT=spare XBAR_VARIANT=$(call handoff_variant,$(1),dsel_xbar)
+endif
+
+# HANDOFF_RELEASE=1.3 hands off the partitions of 1.2 and each revision's top after its metal-only
+# ECO, under build/handoff/release_1.3.
+ifeq ($(HANDOFF_RELEASE),1.3)
+VARIANT_revision_a := spare
+VARIANT_revision_a_tarifa_dsel := stream
+VARIANT_revision_b := revision_b_spare
+VARIANT_revision_b_tarifa_dsel := revision_b_stream
 VARIANT_revision_b_dsel_lane := spare
 HANDOFF_FLOW_ARGS = LANE_VARIANT=spare XBAR_VARIANT=$(call handoff_variant,$(1),dsel_xbar)
 endif

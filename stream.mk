@@ -78,3 +78,13 @@ stream-frozen:
 # The bench of release 1.3's top, on its patched copy of the sources.
 bench-stream: stream-sources
 	$(SIGNOFF) run signoff/tarifa_dsel_stream.toml --only lock,design,bench --out $(CI_OUT)/tarifa_dsel_stream.bench
+
+# The ECO's cells and nets of a revision's 1.3 top, under -gui on the offscreen platform as
+# spare-pictures is.
+.PHONY: stream-picture
+STREAM_PICTURE = runs/tarifa_dsel$(if $(filter b,$(REVISION)),_b)_stream.png
+stream-picture:
+	PICTURE_LEFS="$(PLATFORM_LEFS) $(foreach part,$(PARTITIONS),$(call SPARE_RESULTS,$(part))/$(part).lef)" \
+	  PICTURE_DEF=$(STREAM_RESULTS)/6_final.def PICTURE_NETS=$(STREAM_RESULTS)/6_stream_nets.txt \
+	  PICTURE_SPARES=$(STREAM_RESULTS)/6_stream_spares.txt PICTURE_PNG=$(STREAM_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -no_splash flow/stream_picture.tcl
