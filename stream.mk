@@ -88,3 +88,11 @@ stream-picture:
 	  PICTURE_DEF=$(STREAM_RESULTS)/6_final.def PICTURE_NETS=$(STREAM_RESULTS)/6_stream_nets.txt \
 	  PICTURE_SPARES=$(STREAM_RESULTS)/6_stream_spares.txt PICTURE_PNG=$(STREAM_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init -no_splash flow/stream_picture.tcl
+
+# The GDS layers that a revision's 1.3 top changes against its 1.2 top, the merged partitions
+# included. Builds nothing.
+.PHONY: stream-layers
+stream-layers:
+	@mkdir -p build/stream
+	python3 scripts/gds_layers_diff.py $(STREAM_START)/6_final.gds $(STREAM_RESULTS)/6_final.gds --top tarifa_dsel \
+	  --tile 40 --threads 4 --output build/stream/layers_$(STREAM_VARIANT).txt
