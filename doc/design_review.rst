@@ -380,6 +380,31 @@ made in metal alone, had the same kind of reading. Its findings are fixed in the
      - The plan states the class of change that spares serve.
      - The integration notes, section Spare cells.
 
+Fault in releases 1.0 to 1.2
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R32
+     - serious
+     - A swath marker word without ``pix_line`` starts line 0 without its
+       marker, yet ``ERROR.stream`` stayed clear: the stream check's
+       line-start term left out the marker word. The model had the same
+       gap, so the bench agreed with the RTL.
+     - Release 1.3: the term takes the marker word, the model flags it, and
+       each top takes the change in metal from three spares.
+     - ``+test=marker_line``, which reads the flag against the
+       specification and fails on the 1.2 RTL (``make
+       stream-test-before``); sign-off's ``equiv`` and ``rtl`` on the 1.3
+       tops.
+
 Mutants alive after release 1.0
 -------------------------------
 

@@ -166,9 +166,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It first applies the release 1.1 patches (`make eco-sources`), then runs `signoff run --only
-lock,design,bench`, the coverage check and the mutants at every level, the bench of the lane's
-ECO on the patched sources, the testbench again in the simulator in four states, and the
+It first applies the release 1.1 and 1.3 patches (`make eco-sources`, `make stream-sources`),
+then runs `signoff run --only lock,design,bench`, the coverage check and the mutants at every
+level, the bench of the lane's ECO and of release 1.3's top on their patched sources, release
+1.3's new test on the RTL of releases 1.1 and 1.2 (`make stream-test-before`, which passes only
+if the test fails there), the testbench again in the simulator in four states, and the
 four-state reset check. In parallel it builds every level of revision A, with the lane's ECO
 beside revision A's top, and then revision B's crossbar and top, to GDS; it fails on a router
 violation or a negative final slack that `signoff/pending` does not list
@@ -177,7 +179,8 @@ placed database, proves revision A's last netlist of each level and the ECO's la
 their RTL, and holds the placed levels to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`). It then runs release 1.2's spare stage on every level of both
 revisions, the tops from their 1.0 layouts (whose DEFs the 1.1 tops keep), the spare check and
-the sign-off command's `frozen` and `placement` checks on each 1.2 level.
+the sign-off command's `frozen` and `placement` checks on each 1.2 level, and last release 1.3's
+metal-only ECO on each revision's 1.2 top with the same two checks.
 
 Other targets: `make layout` (add `REVISION=b` for revision B), `make flow-LEVEL` (the layout
 flow of one level), `make eco-lane` (release 1.1's lane ECO, after the 1.0 lane), `make eco-top`
@@ -186,23 +189,26 @@ changed GDS layers and a picture of its new cells), `make spare-lane`, `spare-xb
 and `spare-layout` (release 1.2's spare stages; `REVISION=b` for revision B), `make spare-check`
 and `spare-check-bad` (the spares of each level, and the check failing on a lane without one
 group and without any spare), `make spare-latency` (the partitions' mean clock latency in their
-1.2 views against 1.1's), `make spare-flat-timing` (flat timing of both revisions on sign-off's
-own extraction of the 1.2 levels, before the tops' sign-off), `make spare-layers` and
+1.2 views against 1.1's), `make stream-top` and `stream-layout` (release 1.3's metal-only ECO of
+a revision's top, after its 1.2 top), `make stream-picture` (its cells and nets),
+`make pre-signoff-flat-timing` (flat timing of both revisions on sign-off's own extraction of
+the levels that `make signoff` signs off, before the tops' sign-off), `make spare-layers` and
 `spare-pictures`, `make spare-floorplan-check`, `make pictures` and `make routed-pictures`, `make
-handoff` (the hand-off views of both revisions of release 1.2, with a manifest;
-`HANDOFF_RELEASE=1.1` or `1.0` for the earlier releases), `make pin-compare` (revision B's top
+handoff` (the hand-off views of both revisions of release 1.3, with a manifest;
+`HANDOFF_RELEASE=1.2`, `1.1` or `1.0` for the earlier releases), `make pin-compare` (revision B's top
 pins against revision A's), `make spare-abstract-compare` (each partition's 1.2 abstract against
 1.1's), `make lane-pin-compare` (the lane's abstract of 1.1 against 1.0's), and `make signoff`,
-which builds both revisions' 1.0 layouts from scratch, the lane's ECO, both 1.1 tops and every
-1.2 level, compares the partitions' latency with 1.1's, times both revisions flat, runs the
-sign-off command on release 1.2's levels (`dsel_lane_spare`, `dsel_xbar_spare`,
-`dsel_xbar_b_spare`, `tarifa_dsel_spare`, `tarifa_dsel_b_spare`), and then the project's own
-checks for each revision (scan shift simulation, flat timing, SLVT share and cell count,
-utilization and channels, summed IR drop), the four-state reset check on the patched sources,
-the spare checks and the pin and abstract comparisons. `SIGNOFF_RUN_ARGS=--record` renews
+which builds both revisions' 1.0 layouts from scratch, the lane's ECO, both 1.1 tops, every
+1.2 level and both 1.3 tops, compares the partitions' latency with 1.1's, times both revisions
+flat, runs the sign-off command on release 1.3's levels (the 1.2 partitions `dsel_lane_spare`,
+`dsel_xbar_spare` and `dsel_xbar_b_spare`, and the tops `tarifa_dsel_stream` and
+`tarifa_dsel_b_stream`), and then the project's own checks for each revision (scan shift
+simulation, flat timing, SLVT share and cell count, utilization and channels, summed IR drop),
+the four-state reset check on release 1.3's sources, the new test on the old RTL, the spare
+checks on the 1.2 levels and the pin and abstract comparisons. `SIGNOFF_RUN_ARGS=--record` renews
 `runs/signoff.csv` from the run, and `SIGNOFF_RUN_ARGS=--release` applies the release bars.
-`SCRIPTS_RELEASE=1.0` or `1.1` runs the scripts on those releases from the same build, whose 1.0
-and 1.1 configurations stay.
+`SCRIPTS_RELEASE=1.0`, `1.1` or `1.2` runs the scripts on those releases from the same build,
+whose configurations stay.
 
 CI routes every level of both revisions, the lane's ECO and every 1.2 spare stage. On a clean
 clone of `98ae704` with an empty HOME, `.ci/run` passed in 2,532 s (42 minutes), on a machine that
