@@ -44,14 +44,15 @@ STREAM_TOP_PREREQUISITES ?= spare-top
 .PHONY: stream-top stream-layout
 stream-top: $(STREAM_TOP_PREREQUISITES)
 	@mkdir -p $(STREAM_BUILD) $(STREAM_RESULTS)
-	@sha256sum $(STREAM_START)/6_final.def $(STREAM_START)/6_final.sdc $(STREAM_START)/6_final.spef $(STREAM_SCRIPTS) $(STREAM_FROZEN) \
-	  $(call SPARE_RESULTS,dsel_lane)/6_final.def $(call SPARE_RESULTS,dsel_lane)/dsel_lane_*.lib \
-	  $(call SPARE_RESULTS,dsel_xbar)/6_final.def $(call SPARE_RESULTS,dsel_xbar)/dsel_xbar_*.lib \
+	@sha256sum $(STREAM_START)/6_final.def $(STREAM_START)/6_final.spef $(STREAM_SCRIPTS) $(STREAM_FROZEN) \
+	  constraints/tarifa_dsel.sdc $(call SPARE_RESULTS,dsel_lane)/6_final.def $(call SPARE_RESULTS,dsel_lane)/dsel_lane_*.lib \
+	  $(call SPARE_RESULTS,dsel_lane)/dsel_lane_*.latency_by_slew $(call SPARE_RESULTS,dsel_xbar)/6_final.def \
+	  $(call SPARE_RESULTS,dsel_xbar)/dsel_xbar_*.lib $(call SPARE_RESULTS,dsel_xbar)/dsel_xbar_*.latency_by_slew \
 	  > $(STREAM_BUILD)/inputs.sha256.new
 	@if cmp -s $(STREAM_BUILD)/inputs.sha256.new $(STREAM_BUILD)/inputs.sha256 && [ -f $(STREAM_RESULTS)/6_final.gds ]; then \
 	  rm $(STREAM_BUILD)/inputs.sha256.new; echo "stream-top: revision $(REVISION) up to date"; exit 0; fi; \
 	set -e; rm -f $(STREAM_BUILD)/inputs.sha256; \
-	for kind in odb sdc spef; do cp $(STREAM_START)/6_final.$$kind $(STREAM_RESULTS)/6_stream_start.$$kind; done; \
+	for kind in odb spef; do cp $(STREAM_START)/6_final.$$kind $(STREAM_RESULTS)/6_stream_start.$$kind; done; \
 	for step in edit route load; do \
 	  $(stream_make) RUN_SCRIPT=$(CURDIR)/flow/stream_$$step.tcl RUN_LOG_NAME_STEM=6_stream_$$step run \
 	    > $(STREAM_BUILD)/$$step.log 2>&1 || { tail -20 $(STREAM_BUILD)/$$step.log; exit 1; }; \

@@ -1,9 +1,21 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_stream_start.odb 6_stream_start.sdc
 source [file join [file dirname [info script]] floorplan_util.tcl]
-set block [ord::get_db_block]
-read_spef -corner slow $::env(RESULTS_DIR)/6_stream_start.spef
+
+# TIMING
+# One corner, the slow one, with the level's constraints read afresh on the partitions' 1.2
+# views and written out for the stage's later sessions. The start layout's own SDC was written
+# when its top was first built, with the views of that time: a 1.2 top built from the 1.0 top,
+# as in CI, carries the 1.0 lane's budgets, and both the taps and the router's wiring came out
+# other than on a 1.2 top built from the 1.1 top.
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_stream_start.odb
+read_spef $::env(RESULTS_DIR)/6_stream_start.spef
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
+write_sdc $::env(RESULTS_DIR)/6_stream_level.sdc
+set block [ord::get_db_block]
 
 # THE CHANGE
 # A swath marker word without pix_line sets ERROR.stream. The flag's register already takes

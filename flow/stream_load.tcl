@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_stream_edited.odb 6_stream_start.sdc
+load_design 6_stream_edited.odb 6_stream_level.sdc
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
