@@ -448,10 +448,9 @@ Release 1.3
 -----------
 
 Release 1.3 sets ``ERROR.stream`` when a swath marker word comes without ``pix_line``, as the
-specification asks (section Pixel stream). Releases 1.0 to 1.2 leave the flag clear there,
-though their result words are right. The change lies in the top's west input register alone and
-is made in metal on each revision's 1.2 top, with three spare cells of one group (two NAND2 and
-an OAI22) on the flag register's cone. No cell is added, moved or resized, and nine nets are
+specification asks (section Pixel stream). The change lies in the top's west input register
+alone and is made in metal on each revision's 1.2 top, with three spare cells of one group (two
+NAND2 and an OAI22) on the flag register's cone. No cell is added, moved or resized, and nine nets are
 routed again, on M2 to M7. Ports, pins, clocks, budgets, the partitions and their views are those
 of release 1.2, so the chip's integration of 1.2 holds for 1.3 unchanged; only the top's GDS,
 netlist and parasitics are new. The tops keep 757 (A) and 677 (B) unused spares.

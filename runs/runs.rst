@@ -126,7 +126,7 @@ F1     2026-12-27  top       GDS, sign-off    +8.7        0           +19.2     
 F2     2026-12-27  top B     GDS, sign-off    +9.2        0           +17.2      ECO nets only                   0          --              stream_1_3
 =====  ==========  ========  ===============  ==========  ==========  =========  ==============================  =========  ==============  ===============
 
-F1 and F2 are release 1.3's metal-only ECOs of ``8f835e1`` on S4 and S5, in the working build.
+F1 and F2 are release 1.3's metal-only ECOs of ``cc7b020`` on S4 and S5, in the working build.
 Their nine nets were routed in a scratch session, so the DRC column is the router's count there.
 
 S1 to S5 are release 1.2's spare stages of ``98ae704`` on E7, X16, X17 and the two 1.1 tops, in

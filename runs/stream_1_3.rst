@@ -53,7 +53,9 @@ from three spares of the nearest group, and the reset keeps its pin. ``make stre
 variants ``stream`` and ``revision_b_stream``) does it in three sessions on a copy of each
 revision's 1.2 top:
 
-* ``flow/stream_edit.tcl`` finds the register's AO32 and the reset among its A inputs (from the
+* ``flow/stream_edit.tcl`` times the start layout at the slow corner with the top's constraints
+  read afresh on the partitions' 1.2 views, and writes that SDC for the later sessions. It finds
+  the register's AO32 and the reset among its A inputs (from the
   core reset register's buffer tree, since the router swaps like pins), the nearest spare group,
   and a tap on each pixel pin's buffer tree: among the nets of the tree whose setup slack is 20
   ps or more, the one that arrives first, counting 1 ps for each um between the group and the
@@ -78,14 +80,15 @@ revision's 1.2 top:
        nets
    * - B
      - ``g18``, 9.5 um
-     - valid ``net442`` (921.4, 62.0, 48.9), swath ``net5706`` (971.3, 26.7, 10.5), line
-       ``net5717`` (971.4, 52.4, 8.9)
+     - valid ``net442`` (923.2, 60.2, 48.9), swath ``net5706`` (973.2, 24.9, 10.5), line
+       ``net5717`` (973.2, 50.5, 8.9)
      - ``_07555_`` and ``net6136``, the three taps, ``spare_g18_tie``, three new nets
 
 Each revision uses ``nand0`` (the SLVT NAND2), ``nand3`` and ``oai0`` of its group. No cell is
 added, removed, moved or resized, and the router left no violation on the nine nets.
 
-Two runs before the one of record missed:
+Two runs before the one of record missed. Their figures are the stock finish report's, which
+then read the start layout's SDC:
 
 ==========================================  ===========================  ==========================
 ECO nets routed                             flow's worst setup, A        cause
@@ -106,7 +109,17 @@ on every layer, at twice the spacing        +8.74 ps                     --
 The router's spacing rule only places the wires. The final layout takes them as plain wires of the
 usual width, and sign-off's ``routing`` check holds them to the LEF's spacing.
 
-The flow's report of the routed layouts, against the 1.2 tops (runs F1 and F2 of ``runs.rst``):
+The ECO first took its timing, and the router its constraints, from the start layout's SDC. That
+file was written when the top was first built, with the views of that time, and CI builds each
+1.2 top from its 1.0 top, whose SDC carries the 1.0 lane's budgets. On a CI clone revision A's
+ECO then took other taps (an inverted ``pix_valid`` net and a ``pix_swath`` net 83 um away, with
+both inverters of the group) and failed the frozen-table check, and with the same taps revision
+B's wiring came out otherwise. Since ``cc7b020`` the stage reads ``constraints/tarifa_dsel.sdc``
+afresh on the partitions' 1.2 views, and a CI clone and the working build give the same layouts,
+equal by checksum at both revisions.
+
+The project's final report of the routed layouts (``6_final_timing.rpt``, the func mode as
+sign-off judges it), against the 1.2 tops (runs F1 and F2 of ``runs.rst``):
 
 ========  =============================  =============================
 revision  worst setup / hold, 1.2 (ps)   worst setup / hold, 1.3 (ps)
@@ -126,8 +139,13 @@ Checks of the ECO
   the nine nets. Goals: no cell added, removed, moved or resized, at most nine nets rerouted, die
   area unchanged.
 * Sign-off's ``equiv`` proves each final netlist equal to the patched synthesis, and ``rtl`` equal
-  to the patched RTL, in the working build of ``8f835e1``: both pass on both revisions (36 s and
-  47 s at revision A).
+  to the patched RTL: both pass on both revisions in the working build (36 s and 47 s at
+  revision A).
+
+* ``make stream-layers`` compares each 1.3 top's GDS with its 1.2 top's, the merged partitions
+  included: 12 of 44 layers changed at both revisions, M2 to M7 and V1 to V6 (XOR area
+  10.7 um2 at A, 16.8 um2 at B), and M1, V0, the gate, active, implant and threshold layers are
+  unchanged (``runs/stream_1_3_layers.txt``).
 
 Pictures: ``runs/tarifa_dsel_stream.png`` and ``runs/tarifa_dsel_b_stream.png``
 (``make stream-picture``) show the three spares, the register and its AO32, and the nine nets.
