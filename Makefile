@@ -187,11 +187,9 @@ $(foreach part,$(PARTITIONS),views-$(part)): views-%:
 SIGNOFF_CONFIGS := signoff/dsel_lane_spare.toml signoff/dsel_xbar_spare.toml signoff/dsel_xbar_b_spare.toml \
   signoff/tarifa_dsel_stream.toml signoff/tarifa_dsel_b_stream.toml
 # SIGNOFF_RUN_ARGS goes to every sign-off run: --record renews runs/signoff.csv from the run's
-# figures (commit the file afterwards), --release applies the release bars. The configurations
-# named in SIGNOFF_RECORD (without .toml) get --record alone, for a level whose first rows the run
-# is to write.
+# figures (commit the file afterwards), --release applies the release bars. Sign-off refuses the
+# two together, so a level's first rows come from a run of their own before a release run.
 SIGNOFF_RUN_ARGS ?=
-SIGNOFF_RECORD ?=
 
 # Release 1.3 is signed off: the 1.0 layouts of both revisions are built, then the lane's ECO and
 # each revision's 1.1 top on it, every level's 1.2 spare stage and each revision's 1.3 top. The
@@ -209,8 +207,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) -k pre-signoff-flat-timing || failed=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  record=; case " $(SIGNOFF_RECORD) " in *" $$(basename $$config .toml) "*) record=--record;; esac; \
-	  $(SIGNOFF) run $$config $(SIGNOFF_RUN_ARGS) $$record || failed=1; \
+	  $(SIGNOFF) run $$config $(SIGNOFF_RUN_ARGS) || failed=1; \
 	done; \
 	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.3 || failed=1; \
 	$(MAKE) -k signoff-scripts SCRIPTS_RELEASE=1.3 REVISION=b || failed=1; \
