@@ -64,7 +64,10 @@ stream-top: $(STREAM_TOP_PREREQUISITES)
 	python3 flow/stream_frozen.py --results $(STREAM_RESULTS) --start $(STREAM_START)/6_final.def --check $(STREAM_FROZEN); \
 	mv $(STREAM_BUILD)/inputs.sha256.new $(STREAM_BUILD)/inputs.sha256
 
+# The patched synthesis, from which the tops' sign-off proves the ECO, comes first; it makes the
+# patched sources that the sign-off bench reads.
 stream-layout:
+	$(MAKE) synth-tarifa_dsel_stream
 	$(MAKE) stream-top
 	$(MAKE) stream-top REVISION=b
 
