@@ -158,6 +158,21 @@ tarifa_dsel_b_spare,setup_slack_ns,0.010631
 tarifa_dsel_b_spare,synth_cells,6517
 tarifa_dsel_b_spare,timed_endpoints,15966
 tarifa_dsel_b_spare,wire_length_um,267426
+tarifa_dsel_b_stream,bench_gpixel_per_s,43.202
+tarifa_dsel_b_stream,bench_latency_cycles,144
+tarifa_dsel_b_stream,cell_area_um2,2352.29
+tarifa_dsel_b_stream,core_area_um2,84333.8
+tarifa_dsel_b_stream,die_area_um2,84421.4
+tarifa_dsel_b_stream,excepted_endpoints,350
+tarifa_dsel_b_stream,exceptions,9
+tarifa_dsel_b_stream,hold_slack_ns,0.015987
+tarifa_dsel_b_stream,max_delays_ns,29.4814
+tarifa_dsel_b_stream,period_ns,0.7407
+tarifa_dsel_b_stream,power_mw,564.209
+tarifa_dsel_b_stream,setup_slack_ns,0.010649
+tarifa_dsel_b_stream,synth_cells,6539
+tarifa_dsel_b_stream,timed_endpoints,15966
+tarifa_dsel_b_stream,wire_length_um,267563
 tarifa_dsel_eco,bench_gpixel_per_s,43.202
 tarifa_dsel_eco,bench_latency_cycles,144
 tarifa_dsel_eco,cell_area_um2,2239.71
@@ -188,3 +203,18 @@ tarifa_dsel_spare,setup_slack_ns,0.005738
 tarifa_dsel_spare,synth_cells,6517
 tarifa_dsel_spare,timed_endpoints,15966
 tarifa_dsel_spare,wire_length_um,269231
+tarifa_dsel_stream,bench_gpixel_per_s,43.202
+tarifa_dsel_stream,bench_latency_cycles,144
+tarifa_dsel_stream,cell_area_um2,2336.66
+tarifa_dsel_stream,core_area_um2,86275.8
+tarifa_dsel_stream,die_area_um2,86365.4
+tarifa_dsel_stream,excepted_endpoints,350
+tarifa_dsel_stream,exceptions,9
+tarifa_dsel_stream,hold_slack_ns,0.018113
+tarifa_dsel_stream,max_delays_ns,29.4814
+tarifa_dsel_stream,period_ns,0.7407
+tarifa_dsel_stream,power_mw,564.055
+tarifa_dsel_stream,setup_slack_ns,0.006141
+tarifa_dsel_stream,synth_cells,6539
+tarifa_dsel_stream,timed_endpoints,15966
+tarifa_dsel_stream,wire_length_um,269316
