@@ -359,7 +359,7 @@ made in metal alone, had the same kind of reading. Its findings are fixed in the
        buffers under ``except`` and ``cells_added`` bounded by the spares
        and the repair cells listed. No top group goes into the port
        registers' rows. Flat timing runs before the tops' sign-off.
-     - ``make spare-latency``; ``make spare-flat-timing`` on both revisions
+     - ``make spare-latency``; ``make pre-signoff-flat-timing`` on both revisions
        at both corners and modes.
    * - R29
      - minor

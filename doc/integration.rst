@@ -483,6 +483,6 @@ Estimated and unchecked
   computes crosstalk delta delay or noise, so sign-off and flat timing use the extracted
   parasitics without them. The top is routed with the router's crosstalk repair off on the nets
   into and over the partitions ("Floorplan notes", section Changes for routing). Flat timing at
-  the slow corner in the func mode meets setup by +1.8 ps in revision A and +2.2 ps in
-  revision B in release 1.2 (working build of ``98ae704``).
+  the slow corner in the func mode meets setup by +2.2 ps in revision A and +1.3 ps in
+  revision B in release 1.3 (its release build).
 * A mirrored or rotated placement of the block is not checked.

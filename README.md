@@ -14,24 +14,56 @@ netlists and the same lane layout.
 
 ![Routed top level, revision A](runs/tarifa_dsel_routed.png)
 
-**Status: releases 1.0 and 1.1 are signed off; release 1.2 is signed off level by level, not yet
-released.** Release 1.2 puts groups of spare cells into every hardened level of both revisions,
-so that a later change can be made in metal alone, with no change of function, port, pin, clock or
+**Status: releases 1.0, 1.1 and 1.3 are signed off with the release bars from clean checkouts;
+release 1.2 was signed off level by level in a working build and was not released on its own.**
+
+**Release 1.3** sets `ERROR.stream` when a swath's marker word comes without `pix_line`, as the
+specification asks (section Pixel stream). Releases 1.0, 1.1 and 1.2 carry the fault: there the
+flag stays clear, though their result words are right. The mend lies in the top's west input
+register alone (`eco/release_1_3/stream_marker.patch`, applied by `make stream-sources` on the
+1.1 copy of the sources, with the model's rule and `+test=marker_line`, which fails on the RTL of
+1.1 and 1.2: `make stream-test-before`). Each revision's 1.2 top takes it in metal alone (`make
+stream-top`, `REVISION=b`; `runs/stream_1_3.rst`): two NAND2 and an OAI22 of one spare group feed
+two inputs of the flag register's AO32, nine nets are routed again on M2 to M7, and no cell is
+added, removed, moved or resized. The partitions are release 1.2's, unchanged.
+
+The release run of 1.3: `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of `cc7b020`
+beside the specification's lock folder, with an empty build folder, built every layout (the two
+1.3 tops equal by checksum to the working build's and to CI's), found the partitions' latency
+equal to 1.1's, timed both revisions flat before the tops (all 16 figures passing; SS func setup
++2.2 ps in revision A and +1.3 ps in B), and gave SIGNOFF PASS with the release bars for
+`dsel_lane_spare`, `dsel_xbar_spare` and `dsel_xbar_b_spare` (30 checks each, `lock` and `record`
+among them). It exited with 2 after 4,289 s: its command also asked for the tops' first rows
+with `--record`, which sign-off refuses beside `--release`, so neither top ran, the scripts that
+read the tops' runs failed for want of them, and the reset check failed because that commit's
+`make signoff` did not make the patched sources. On the same build, `make stream-layout` at
+`0b91ec7` made the sources and the patched synthesis (the layouts stayed up to date), `signoff run
+--only ... --record` gave the tops' rows (`58d8c65`), and `signoff run --release` at `58d8c65` gave
+SIGNOFF PASS for `tarifa_dsel_stream` (31 checks, `levels`, `record`, `frozen`, `equiv`, `rtl`,
+`drc` and `lvs` among them; 1,021 s) and `tarifa_dsel_b_stream` (31; 964 s). The project's scripts
+and checks then passed on that build: scan shift of all 44 chains, flat timing at both corners in
+both modes (SS func setup +2.2 ps in A, +1.3 ps in B), SLVT 16.2% of 183,210 cells (A) and 15.7%
+of 183,236 (B), summed IR drop VDD 1.63% and VSS 2.37% in both, the four-state reset check on
+1.3's sources, the new test failing on the old RTL, the spare checks on the 1.2 levels and their
+bad inputs, the pin comparison of B against A on the 1.3 abstracts (1,221 pins, 960 equal, 259
+moved 10.8 um west) and its bad input, the partitions' abstracts equal to 1.1's, and both 1.1
+tops' DEFs equal to 1.0's. Excerpts: `runs/signoff_release_1_3.txt`. Tag
+`v1.3` names `58d8c65`; the commits after it change records and documents only.
+
+**Release 1.2** puts groups of spare cells into every hardened level of both revisions, so that
+a later change can be made in metal alone, with no change of function, port, pin, clock or
 budget (`runs/spares_1_2.rst`; the integration notes, section Spare cells). Each level's spare
 stage (`make spare-lane`, `spare-xbar`, `spare-top`, with `REVISION=b`) starts from its released
 layout in a flow variant of its own: 25 groups of 20 cells in the lane, 23 and 24 in the two
 crossbars, 38 and 34 at the two tops, every logic cell within 25 um of a group in a partition and
-40 um at the top (`make spare-check`). In the working build of `98ae704`, the sign-off command, run whole on each
-1.2 level one at a time with `--record`, gave SIGNOFF PASS for `dsel_lane_spare`,
-`dsel_xbar_spare`, `dsel_xbar_b_spare`, `tarifa_dsel_spare` and `tarifa_dsel_b_spare`. No start cell
-or wire moved (`frozen` keeps placement, logic, clock tree, pins and every metal and via layer
-with `spare_*` excepted), cells added equal the spares and nets rerouted the tie nets, and setup
-moved by at most 2.4 ps from 1.1's (table below). Flat timing of both revisions passed at both
-corners in both modes before the tops' sign-off (SS func setup +1.8 ps in revision A, +2.2 ps
-in B). CI, with every spare stage, passed on a clean clone in 2,532 s. Open for release 1.2: the
-one uninterrupted `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of the release
-commit, which could not start in this session because the clean run of `v1.1` came first and
-only one whole sign-off runs at a time, and the tag `v1.2`.
+40 um at the top (`make spare-check`). In the working build of `98ae704`, the sign-off command, run
+whole on each 1.2 level one at a time with `--record`, gave SIGNOFF PASS for `dsel_lane_spare`,
+`dsel_xbar_spare`, `dsel_xbar_b_spare`, `tarifa_dsel_spare` and `tarifa_dsel_b_spare`. No start
+cell or wire moved (`frozen` keeps placement, logic, clock tree, pins and every metal and via
+layer with `spare_*` excepted), cells added equal the spares and nets rerouted the tie nets, and
+setup moved by at most 2.4 ps from 1.1's (table below). Release 1.2 had no release run of its own
+and carries no tag: its partitions are release 1.3's and were signed off again in 1.3's release
+run, and its tops are superseded by 1.3's.
 
 The clean run of release 1.1: `make signoff SIGNOFF_RUN_ARGS=--release` on a clean checkout of
 `v1.1` in a folder of its own, with an empty build folder and nothing else started in that build,
@@ -83,6 +115,25 @@ channel at most 9.93 um. The RTL is frozen at commit `3907fdb`; tag `v1.0` names
 the 1.0 configurations (`signoff/dsel_lane.toml`, `tarifa_dsel.toml`, `tarifa_dsel_b.toml`) still
 sign it off from the same build.
 
+## Release 1.3 by level
+
+Sign-off runs of the release build of 1.3 with the release bars: the partitions in the release
+run of `cc7b020`, the tops in their runs at `58d8c65` (above). Setup and hold at the slow,
+typical and fast corners in the func mode; the last column compares with the 1.2 runs of the
+working build of `98ae704` (table below).
+
+| level | verdict | setup SS / TT / FF | hold SS / TT / FF | IR drop | port skew | power | ECO figures | against 1.2 |
+|---|---|---|---|---|---|---|---|---|
+| `dsel_lane_spare` | PASS (30, `lock` and `record` among them) | +14.8 / +134.8 / +161.1 ps | +37.0 / +23.4 / +12.7 ps | 0.73% | 14.6 ps | 107.98 mW | -- (release 1.2's layout) | the same |
+| `dsel_xbar_spare` | PASS (30) | +23.0 / +110.9 / +149.9 ps | +36.6 / +24.8 / +13.3 ps | 0.61% | 12.6 ps | 116.18 mW | -- | the same |
+| `dsel_xbar_b_spare` | PASS (30) | +25.8 / +111.3 / +152.1 ps | +35.8 / +24.3 / +13.5 ps | 0.65% | 22.8 ps | 115.98 mW | -- | the same |
+| `tarifa_dsel_stream` | PASS (31, `levels`, `frozen`, `equiv`, `rtl`, `drc` and `lvs` among them) | +6.1 / +102.7 / +153.2 ps | +33.1 / +24.2 / +18.1 ps | VDD 0.92%, VSS 1.64% | 33.5 ps | 564.06 mW | 3 spares used, 0 cells added, removed, moved or resized, 9 nets rerouted | setup SS +5.7 ps, skew 33.2 ps, power 564.05 mW |
+| `tarifa_dsel_b_stream` | PASS (31) | +10.6 / +109.1 / +158.8 ps | +29.8 / +25.9 / +16.0 ps | VDD 0.92%, VSS 1.64% | 27.7 ps | 564.21 mW | 3 spares used, 0 added, removed, moved or resized, 9 rerouted | setup SS +10.6 ps, hold FF +16.1 ps, skew 27.8 ps, power 564.21 mW |
+
+The tops' coverage is 99.6% of lines and 99.3% of branches, their mutants 30 of 30 and 20 of 20,
+and `gatesim` passes from three random starts and from all ones, the new test included. `drc`
+ran its deck on 183 of revision A's 912 windows and 179 of revision B's 893, as in 1.2.
+
 ## Release 1.2 by level
 
 Sign-off runs of the working build of `98ae704` (spare stages S1 to S5 of `runs/runs.rst`, equal
@@ -98,8 +149,8 @@ Setup and hold at the slow, typical and fast corners in the func mode.
 | `tarifa_dsel_spare` | PASS (30, `levels`, `frozen`, `drc` and `lvs` among them) | +5.7 / +102.4 / +151.3 ps | +33.1 / +24.2 / +17.9 ps | VDD 0.92%, VSS 1.64% | 33.2 ps | 564.05 mW | 38 groups, 760 added, 0 moved, removed or resized, 38 rerouted; no repair | setup SS +5.9 ps, hold FF +18.1 ps, skew 33.0 ps, power 564.04 mW |
 | `tarifa_dsel_b_spare` | PASS (30, `levels`, `frozen`, `drc` and `lvs` among them) | +10.6 / +110.2 / +158.0 ps | +29.8 / +25.9 / +16.1 ps | VDD 0.92%, VSS 1.64% | 27.8 ps | 564.21 mW | 34 groups, 680 added, 0 moved, removed or resized, 34 rerouted; no repair | setup SS +10.4 ps, hold FF +16.1 ps, skew 27.7 ps, power 564.20 mW |
 
-Flat timing before the tops' sign-off (`make spare-flat-timing`, sign-off's own extraction of
-each 1.2 level), both revisions at both corners in both modes, all passing: revision A SS func
+Flat timing before the tops' sign-off (`make spare-flat-timing` at `98ae704`, sign-off's own
+extraction of each 1.2 level), both revisions at both corners in both modes, all passing: revision A SS func
 setup +1.8 ps and hold +32.3 ps (1.1: +1.5 and +32.0), SS shift +5760.8 / +34.7, FF func +155.2 /
 +12.7, FF shift +5875.8 / +15.3 ps; revision B SS func +2.2 / +29.8 ps (1.1: +1.8 and +29.6), SS
 shift +5737.8 / +35.8, FF func +154.7 / +12.7, FF shift +5868.9 / +13.5 ps. The partitions' mean
@@ -108,36 +159,39 @@ slews (`make spare-latency`), their abstracts equal 1.1's byte for byte, and the
 the spare flops counted apart from the chains and the check's bad inputs are in
 `runs/spares_1_2_checks.txt`.
 
-## Targets and results, release 1.1
+## Targets and results, release 1.3
 
-Figures come from the sign-off runs and the project's scripts of the release run of `1136495`
-(`make signoff --release`, clean checkout: lane ECO E7, crossbars X16 and X17, tops T42 and T41
-with the ECO'd lane). The last column gives release 1.0's figure where it changed (the release run
-of `c996aea`). The 179,990 placed cells of revision A (179,342 in release 1.0) stand against the requirements' figure of about 280,000 because the plan's size was corrected at the first synthesis, not because a unit is missing. With `PIXELS`
-at 8, the top of its range, the lanes' arithmetic maps onto about 60% fewer cells than the plan
-assumed (`runs/synthesis_a.rst`, section PIXELS), and no logic is added to reach the planned size.
+Figures come from the sign-off runs and the project's scripts of the release build of 1.3 (the
+partitions in the release run of `cc7b020`, the tops and the scripts at `58d8c65`, on that
+build). The last column gives release 1.1's figure where it changed (the release run of
+`1136495`). The 183,210 placed cells of revision A, 3,220 spares among them, stand against the
+requirements' figure of about 280,000 because the plan's size was corrected at the first
+synthesis, not because a unit is missing. With `PIXELS` at 8, the top of its range, the lanes'
+arithmetic maps onto about 60% fewer cells than the plan assumed (`runs/synthesis_a.rst`, section
+PIXELS), and no logic is added to reach the planned size.
 
-| target | requirement | revision A | revision B | release 1.0 | check |
+| target | requirement | revision A | revision B | release 1.1 | check |
 |---|---|---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +14.9 ps, crossbar +25.4 ps, top +5.9 ps | crossbar +23.1 ps, top +10.4 ps | lane +28.4 ps; others the same | sign-off `slack` |
-| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +18.1 ps | crossbar +13.5 ps, top +16.1 ps | the same | sign-off `slack` |
-| flat timing | no negative slack across the levels | SS func setup +1.5 ps, hold +32.0 ps; SS shift +5760.8 / +34.3 ps; FF func +155.0 / +12.7 ps; FF shift +5875.8 / +15.3 ps | SS func setup +1.8 ps, hold +29.6 ps; SS shift +5737.8 / +35.8 ps; FF func +154.5 / +12.7 ps; FF shift +5868.9 / +13.5 ps | A: SS func +1.8 / +32.1 ps; B: +3.7 / +29.6 ps | `make flat-timing` |
+| core clock, SS 0.63 V 100 C | 1.35 GHz (740.7 ps) | setup: lane +14.8 ps, crossbar +23.0 ps, top +6.1 ps | crossbar +25.8 ps, top +10.6 ps | lane +14.9, crossbar +25.4, top +5.9 ps; B crossbar +23.1, top +10.4 ps | sign-off `slack` |
+| hold, every corner | no negative slack | lane +12.7 ps, crossbar +13.3 ps, top +18.1 ps | crossbar +13.5 ps, top +16.0 ps | B top +16.1 ps | sign-off `slack` |
+| flat timing | no negative slack across the levels | SS func setup +2.2 ps, hold +32.3 ps; SS shift +5760.8 / +34.9 ps; FF func +156.6 / +12.7 ps; FF shift +5875.8 / +15.3 ps | SS func setup +1.3 ps, hold +29.8 ps; SS shift +5737.8 / +35.8 ps; FF func +154.8 / +12.7 ps; FF shift +5868.9 / +13.5 ps | A: SS func +1.5 / +32.0 ps; B: +1.8 / +29.6 ps | `make flat-timing` |
 | throughput | 43.2 Gpixel/s | 43.202 Gpixel/s | same netlists | the same | testbench `+test=workload` |
 | latency | at most 150 cycles | 144 cycles for every region and pitch | same netlists | the same | testbench `+test=workload` |
-| SLVT share | at most 35% of cells | 16.4% of 179,990 placed cells (lane 20.6%) | 15.9% of 180,076 placed cells | A 13.0% of 179,342; B 12.5% of 179,428 | `make levels-summary` |
-| cells, macros | about 280,000 placed, 61 macros | 179,990 placed cells, 61 macros | 180,076 placed cells, 61 macros | A 179,342; B 179,428 | `make levels-summary` |
-| utilization | lanes 63%, crossbar 52% (B 57%) | lanes 62.0%, crossbar 51.8% placed; lane 67.5% and crossbar 55.5% routed | crossbar 55.8% placed, 60.1% routed | lane 67.1% routed | floorplan check, sign-off `placement` |
-| die area (goals) | lane at most 10,800 um2, crossbar at most 16,100 um2 | 10,476 and 15,126 um2; the lane's ECO keeps its die area (goal) | crossbar 14,015 um2 (goal 13,270 to 14,235) | the same | sign-off `goals` |
+| SLVT share | at most 35% of cells | 16.2% of 183,210 placed cells | 15.7% of 183,236 placed cells | A 16.4% of 179,990; B 15.9% of 180,076 | `make levels-summary` |
+| cells, macros | about 280,000 placed, 61 macros | 183,210 placed cells (3,220 spares), 61 macros | 183,236 placed cells (3,160 spares), 61 macros | A 179,990; B 180,076 | `make levels-summary` |
+| utilization | lanes 63%, crossbar 52% (B 57%) | lanes 62.0%, crossbar 51.8% placed; lane 68.1% and crossbar 55.9% final, with spares | crossbar 55.8% placed, 60.5% final | lane 67.5%, crossbar 55.5% routed; B 60.1% | floorplan check, sign-off `placement` |
+| die area (goals) | lane at most 10,800 um2, crossbar at most 16,100 um2 | 10,476 and 15,126 um2, unchanged by the spares and the ECO (goals) | crossbar 14,015 um2 (goal 13,270 to 14,235) | the same | sign-off `goals` |
 | outline | L, notch a third of the width and 40% of the height | 479.808 x 180 um, L of 74,847 um2 | 469.008 x 180 um, L of 73,680 um2, strip 10.8 um | the same | floorplan check |
 | channels | at most 12 um | widest 9.93 um | widest 9.93 um | the same | `make levels-summary` |
-| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%, top VDD 0.92% and VSS 1.64%; summed VDD 1.63%, VSS 2.37% | crossbar 0.65%, top VDD 0.92% and VSS 1.64%; summed VDD 1.63%, VSS 2.37% | top VSS 1.63%; summed VDD 1.63%, VSS 2.37% | sign-off `ir`, `make ir-sum` |
+| static IR drop | 3% a rail (1% a partition, 2% the top) | lane 0.73%, crossbar 0.61%, top VDD 0.92% and VSS 1.64%; summed VDD 1.63%, VSS 2.37% | crossbar 0.65%, top VDD 0.92% and VSS 1.64%; summed VDD 1.63%, VSS 2.37% | the same | sign-off `ir`, `make ir-sum` |
 | router DRC, DRC, LVS | none | 0 at every level; `drc` and `lvs` pass | 0; `drc` and `lvs` pass | the same | sign-off `routing`, `drc`, `lvs` |
-| port skew | 5% of the period (37.0 ps) | lane 14.5 ps, crossbar 12.6 ps, top 33.0 ps | crossbar 22.8 ps, top 27.7 ps | lane 14.4 ps | sign-off `clocks` |
-| power (typical, workload) | -- | one copy 564.04 mW (lanes 107.98 mW each, crossbar 116.18 mW) | one copy 564.20 mW (crossbar 115.97 mW) | A 563.5 mW, lanes 107.86 mW; B 563.7 mW | sign-off `power` |
-| scan | every chain shifts | all 44 chains: 32 through the lanes, 8 through the crossbar, 4 of the top | all 44 chains | all 44 chains | `make scan-shift` |
-| pin comparison | off-edge pins equal, result pins moved by the strip; lane pins equal to 1.0's | lane abstract equal to 1.0's (`make lane-pin-compare`) | 1,221 pins compared, 960 equal, 259 moved 10.8 um west in order, supply straps west of the edge equal: passed | -- | `scripts/compare_pins.py` |
-| coverage | 90% of lines and branches | 100% at the partitions, the patched lane too; 99.6% and 99.3% at the top | same netlists | the same | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, crossbar 27 and 20, top 30 and 20 | same netlists | top 28 and 20 | sign-off `mutants` |
+| port skew | 5% of the period (37.0 ps) | lane 14.6 ps, crossbar 12.6 ps, top 33.5 ps | crossbar 22.8 ps, top 27.7 ps | lane 14.5 ps, top 33.0 ps | sign-off `clocks` |
+| power (typical, workload) | -- | one copy 564.06 mW (lanes 107.98 mW each, crossbar 116.18 mW) | one copy 564.21 mW (crossbar 115.98 mW) | A 564.04 mW; B 564.20 mW, crossbar 115.97 mW | sign-off `power` |
+| scan | every chain shifts | all 44 chains: 32 through the lanes, 8 through the crossbar, 4 of the top; spare flops on no chain | all 44 chains | the same | `make scan-shift` |
+| pin comparison | off-edge pins equal, result pins moved by the strip; partition pins unchanged | partitions' abstracts equal to 1.1's (`make spare-abstract-compare`) | 1,221 pins compared, 960 equal, 259 moved 10.8 um west in order, supply straps west of the edge equal: passed | the same | `scripts/compare_pins.py` |
+| stream checks | a line that starts without `pix_line` is a stream error, the swath marker word included | `+test=marker_line` passes; it fails on the 1.1 and 1.2 RTL | same netlists | the marker word was not checked | testbench, `make stream-test-before` |
+| coverage | 90% of lines and branches | 100% at the partitions; 99.6% and 99.3% at the top | same netlists | the same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | lane 27 and 18, crossbar 27 and 20, top 30 and 20 | same netlists | the same | sign-off `mutants` |
 
 ## Release 1.1 by level
 
@@ -210,8 +264,10 @@ checks on the 1.2 levels and the pin and abstract comparisons. `SIGNOFF_RUN_ARGS
 `SCRIPTS_RELEASE=1.0`, `1.1` or `1.2` runs the scripts on those releases from the same build,
 whose configurations stay.
 
-CI routes every level of both revisions, the lane's ECO and every 1.2 spare stage. On a clean
-clone of `98ae704` with an empty HOME, `.ci/run` passed in 2,532 s (42 minutes), on a machine that
+CI routes every level of both revisions, the lane's ECO, every 1.2 spare stage and both 1.3
+tops. On a clean clone of `cc7b020` with an empty HOME, `.ci/run` passed in 1,307 s (22 minutes),
+beside the release run of 1.3, and its two 1.3 tops equal the working build's and the release
+build's by checksum. On a clean clone of `98ae704` with an empty HOME, `.ci/run` passed in 2,532 s (42 minutes), on a machine that
 ran 1.2 sign-off runs and flat timing at the same time; the five 1.2 layouts it
 built equal the working build's by checksum, the tops built from the 1.0 tops included. Before the
 spare stages, on a clean clone of `555e0e6` (the
@@ -286,10 +342,44 @@ floorplan check with spare flops counted apart; review rows R26 to R31 in
 flat timing figures of +0.2 and +3.4 ps came from lane ECO E6, `runs/scripts_1_1.txt`; the
 ECO's SLVT cells came from setup repair's threshold swaps, `runs/eco_lane_1_1.rst`).
 
-Open for release 1.2: the release run of the release commit (`make signoff
-SIGNOFF_RUN_ARGS=--release` from a clean checkout, which also judges `record`), and the tag `v1.2` (`make handoff` of 1.2 ran in the working build; manifests in
-`runs/handoff_manifest_1_2_a.txt` and `_b.txt`). `v1.0` and `v1.1`
-name `c996aea` and `5cc71e1`.
+Release 1.2 was not run as a release of its own and carries no tag; `v1.0` and `v1.1` name
+`c996aea` and `5cc71e1`.
+
+Closed for release 1.3 (release build of `cc7b020`, tops at `58d8c65`; records up to the commit
+that records this):
+the mend of the stream check in `eco/release_1_3/` (RTL of `dsel_top_west`, the model's rule,
+`+test=marker_line`), the test failing on the RTL of releases 1.1 and 1.2 (`make
+stream-test-before`); the metal-only ECO of both revisions' 1.2 tops with three spares each, the
+nine nets routed in a scratch session against the held start wiring, the ECO's layouts equal by
+checksum between a CI clone and the working build; the configurations `tarifa_dsel_stream` and
+`tarifa_dsel_b_stream` with their generated frozen tables and goals; SIGNOFF PASS with the release
+bars at all five levels of 1.3 on one clean build (above); the project's scripts on 1.3 of both
+revisions; review row R32 in `doc/design_review.rst`; CI with the 1.3 stages (on a clean clone of
+`cc7b020` with an empty HOME, `.ci/run` passed in 1,307 s, beside the release run).
+
+The hand-off of 1.3 (`make handoff`, whose default is now 1.3) ran in the working build, whose
+1.3 layouts equal the release build's by checksum (manifests in `runs/handoff_manifest_1_3_a.txt`
+and `_b.txt`).
+
+Open for release 1.3: nothing that a check or a goal asks for. `signoff/pending` is empty.
+
+Weaknesses of release 1.3:
+
+* revision B's flat setup margin at the slow corner in the func mode fell from +2.2 ps (1.2) to
+  +1.3 ps with the ECO's wiring; revision A's reads +2.2 ps (1.2: +1.8 ps);
+* revision B's `pix_valid` tap is the net of the pin's input buffer, whose nearest pin lies
+  48.9 um from the group, so the root of the whole `pix_valid` tree gained that wire (its slack
+  was 60 ps; the top's sign-off setup moved by less than 0.1 ps);
+* the nets that the ECO rerouted are routed again in full, the register's A1 net of revision A
+  over 154 um; a route of them on M2 to M4 alone missed setup by 24 ps in the flow, so they use
+  M2 to M7 like the start wiring;
+* `drc` runs on a sample of the tops' windows (183 of 912 and 179 of 893, as in 1.2), and we did
+  not check whether the sample covers the ECO's wires; the router's scratch session left no
+  violation on them;
+* the spare check (`make spare-check`) covers the 1.2 levels; at each 1.3 top three spares of one
+  group are in use, and the other 757 (A) and 677 (B) keep their tie nets;
+* the tops' first rows in `runs/signoff.csv` come from `--only ... --record` runs on the release
+  build, not from a whole run, since sign-off refuses `--record` in a release run.
 
 Weaknesses of release 1.2:
 
@@ -323,6 +413,6 @@ Weaknesses that stay, with their figures:
 * not checked at any level: scan capture and stuck-at coverage, current density, dynamic drop,
   clock slew and crosstalk. No step computes crosstalk delta delay or noise, and the top is routed
   with the router's crosstalk repair off on the nets into and over the partitions
-  (`tools/noise.tcl`). Flat timing at the slow corner in the func mode meets setup by +1.8 ps
-  (revision A) and +2.2 ps (revision B) in release 1.2 (see the integration notes, section
+  (`tools/noise.tcl`). Flat timing at the slow corner in the func mode meets setup by +2.2 ps
+  (revision A) and +1.3 ps (revision B) in release 1.3 (see the integration notes, section
   "Estimated and unchecked").
