@@ -342,8 +342,8 @@ floorplan check with spare flops counted apart; review rows R26 to R31 in
 flat timing figures of +0.2 and +3.4 ps came from lane ECO E6, `runs/scripts_1_1.txt`; the
 ECO's SLVT cells came from setup repair's threshold swaps, `runs/eco_lane_1_1.rst`).
 
-Release 1.2 was not run as a release of its own and carries no tag; `v1.0` and `v1.1` name
-`c996aea` and `5cc71e1`.
+Release 1.2 was not run as a release of its own and carries no tag; `v1.0`, `v1.1` and `v1.3`
+name `c996aea`, `5cc71e1` and `58d8c65`.
 
 Closed for release 1.3 (release build of `cc7b020`, tops at `58d8c65`; records up to the commit
 that records this):
@@ -360,6 +360,12 @@ revisions; review row R32 in `doc/design_review.rst`; CI with the 1.3 stages (on
 The hand-off of 1.3 (`make handoff`, whose default is now 1.3) ran in the working build, whose
 1.3 layouts equal the release build's by checksum (manifests in `runs/handoff_manifest_1_3_a.txt`
 and `_b.txt`).
+
+The documents say what the design does on unoccupied addresses, a request right after a host
+reset, the hold of a partition write behind back-to-back swaths, `cfg_rdata` after a host reset,
+the alignment check's live marker, the die-to-die scores next to a missing reference word,
+`ERROR.too_long` and tile row 127 past line 1023, the built outline (specification, section
+Floorplan), and crosstalk among what no level checks (`090035a`).
 
 Open for release 1.3: nothing that a check or a goal asks for. `signoff/pending` is empty.
 
