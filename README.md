@@ -266,8 +266,8 @@ whose configurations stay.
 
 CI routes every level of both revisions, the lane's ECO, every 1.2 spare stage and both 1.3
 tops. On a clean clone of `cc7b020` with an empty HOME, `.ci/run` passed in 1,307 s (22 minutes),
-beside the release run of 1.3, and its two 1.3 tops equal the working build's and the release
-build's by checksum. On a clean clone of `98ae704` with an empty HOME, `.ci/run` passed in 2,532 s (42 minutes), on a machine that
+beside the release run of 1.3, and on one of `8511553` (the release's records) in 1,291 s; the
+two 1.3 tops of both equal the working build's and the release build's by checksum. On a clean clone of `98ae704` with an empty HOME, `.ci/run` passed in 2,532 s (42 minutes), on a machine that
 ran 1.2 sign-off runs and flat timing at the same time; the five 1.2 layouts it
 built equal the working build's by checksum, the tops built from the 1.0 tops included. Before the
 spare stages, on a clean clone of `555e0e6` (the
